@@ -1,0 +1,373 @@
+Clingfish-VR implementation plan
+================================
+
+Clingfish-VR is the trace visibility router of the emulation processor chip.
+It takes 2048 processor outputs from the processor array and drives 512 trace
+lanes and a 16-bit step tag to the trace serializers every cycle.
+You choose which processor output each lane watches by loading a probe set
+through the packet port, and the router switches to it at run time.
+
+The router is built in ASAP7 for 1.06 GHz (``clk_core`` at 0.943 ns) as eight
+identical hardened tiles (``trace_tile``) under a top (``trace_router``).
+Each tile registers 256 processor outputs and routes them through a 256-port
+Benes network whose first 64 outputs are its trace lanes.
+The top holds the probe-set store, the route engines that compute the switch
+settings, the packet port, the trace output pipeline, and the memory BIST
+behind an IEEE 1149.1 test access port.
+
+The ports, packet formats and registers are given in the interface
+specification (doc/interface.rst).
+This document describes how the design works and derives its sizes.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Job
+   * - ``trace_tile``
+     - tile
+     - input rank, Benes network, centre rank, output rank, shadow and active settings
+   * - ``pkt_rx``, ``pkt_tx``
+     - top
+     - command parsing, reply building, back-pressure
+   * - ``probe_store``
+     - top
+     - two 256x256 SRAMs with the set-write buffer and the store arbiters
+   * - ``route_engine``
+     - top, ``ENGINES`` copies
+     - repeat check, permutation load and fill, looping algorithm, settings words
+   * - ``route_ctrl``
+     - top
+     - command sequencing, tile shares, settings bus arbiters, swap issue, BIST grant
+   * - ``cfg_fanout``, ``swap_fanout``
+     - top
+     - registered settings buses and swap pipeline along the spine
+   * - ``trace_pipe``
+     - top
+     - three spine ranks from the tiles' lanes to the east edge
+   * - ``step_counter``
+     - top
+     - free-running 16-bit step count and its delayed copy for ``trace_step``
+   * - ``jtag_tap``, ``mbist_ctrl``
+     - top
+     - TAP with IDCODE, BYPASS and BIST registers, March C- at ``clk_core``
+   * - ``sram_256x256``, ``sram_256x32``
+     - top
+     - SRAM wrappers with the BIST multiplexer
+   * - ``clock_gate``, ``sync_2ff``, ``reset_sync``
+     - both
+     - clock gate, two-flop synchronizer, reset synchronizer
+
+Benes network
+-------------
+
+Each tile contains a 256-port Benes network of 2x2 switches in 15 stages of
+128 switches.
+The network is defined recursively.
+A subnetwork of *n* ports has an input stage of *n*/2 switches, an upper and
+a lower child of *n*/2 ports, and an output stage of *n*/2 switches.
+Input switch *j* takes local inputs 2\ *j* and 2\ *j*\ +1, sends its upper
+output to input *j* of the upper child and its lower output to input *j* of
+the lower child.
+Output switch *k* takes output *k* of the upper child and output *k* of the
+lower child and drives local outputs 2\ *k* and 2\ *k*\ +1.
+A switch set to 0 is straight (input 0 to output 0), and set to 1 is crossed.
+
+Level *s* of the recursion (0 to 7) has 2\ :sup:`s` subnetworks of
+*n* = 256/2\ :sup:`s` ports.
+Subnetwork *b* of level *s* has children 2\ *b* (upper) and 2\ *b*\ +1
+(lower) at level *s*\ +1.
+Its input stage is stage *s* and its output stage is stage 14-\ *s*.
+Local switch *j* of subnetwork *b* is switch *b*·(*n*/2)+\ *j* of its stage.
+Level 7 has subnetworks of two ports, which are the 128 switches of the
+centre stage 7.
+
+The wires between stages are numbered by position.
+Subnetwork *b* of level *s* occupies positions *b*·\ *n* to
+*b*·\ *n*\ +\ *n*\ -1, so its upper child starts at *b*·\ *n* and its lower
+child at *b*·\ *n*\ +\ *n*/2.
+
+Only network outputs 0 to 63 drive trace lanes, so the tile builds only their
+fan-in cone.
+All 128 switches of stages 0 to 7 exist, with only output 0 of each centre
+switch used.
+Stage 8 has 64 switches (local switch 0 of each level-6 subnetwork, output 0
+only), and stages 9 to 14 have 32 switches each (local switches 0 to
+64/2\ :sup:`s`\ -1 of each subnetwork).
+That is 1280 stored setting bits.
+Settings of switches outside the cone are accepted and dropped.
+
+Settings words
+^^^^^^^^^^^^^^
+
+A tile takes its settings as 30 words of 64 bits.
+Word address 2\ *g*\ +\ *h* holds stage *g*, half *h*, and bit *i* of the word
+is the setting of switch 64\ *h*\ +\ *i* of that stage.
+
+Tile pipeline and swap
+----------------------
+
+The tile has four ranks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rank
+     - Flops
+     - Place
+   * - input rank
+     - 256
+     - outer edge, on ``proc_data``
+   * - centre rank
+     - 128
+     - after stage 7, output 0 of each centre switch
+   * - output rank
+     - 64
+     - inner edge, on ``trace_lane``
+   * - settings input rank
+     - 71
+     - inner edge, on ``cfg_valid``, ``cfg_addr``, ``cfg_data`` and ``cfg_swap``
+
+Every stored setting has a shadow flop and an active flop.
+A settings write loads one shadow word one cycle after it arrives, through a
+clock gate enabled by the decoded address.
+The registered swap enables the clock gate of every active group for one
+cycle, so every active flop loads its shadow on the same edge.
+A write and a swap that arrive in the same cycle take effect together: the
+active flops load the shadow contents from before the write.
+A reset loads 0 into every active flop, so that after reset lane *k* of a tile
+watches its input *k*.
+Shadow flops are not reset.
+
+Stages 0 to 7 use the active settings between the input rank and the centre
+rank, and stages 8 to 14 between the centre rank and the output rank.
+The sample that sits in the centre rank when the active settings change is
+routed with old settings in its first half and new settings in its second
+half.
+Its lanes are undefined, and the swap reply names the step after it.
+
+Latency
+-------
+
+A sample on ``proc_data`` in step *k* is captured by the tile's input rank,
+passes the centre rank and the output rank, then three ``trace_pipe`` ranks
+along the spine, the last at the east edge.
+It leaves on ``trace_lane`` six cycles later, together with
+``trace_step`` = *k*.
+Every lane passes the same six registers, so the latency is equal on every
+lane.
+The specification allows 13 cycles, so seven more ranks can be added where
+timing needs them.
+
+Route engine
+------------
+
+A route engine computes the settings of its share of tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ENGINES``
+     - Engine 0
+     - Engine 1
+     - Engine 2
+     - Engine 3
+   * - 1
+     - tiles 0-7
+     -
+     -
+     -
+   * - 2
+     - tiles 0-3
+     - tiles 4-7
+     -
+     -
+   * - 3
+     - tiles 0-2
+     - tiles 3-5
+     - tiles 6-7
+     -
+   * - 4
+     - tiles 0-1
+     - tiles 2-3
+     - tiles 4-5
+     - tiles 6-7
+
+An engine works through its tiles in increasing order.
+It has two 256x32 SRAMs, the forward table (input to output) and the inverse
+table (output to input).
+
+Repeat check
+^^^^^^^^^^^^
+
+A select first checks every tile's part of the set for a repeated source
+index.
+Each engine checks its own tiles, one entry per cycle into a 256-bit used map,
+about 64 cycles a tile.
+Routing starts only when every engine has passed all its tiles.
+
+Permutation load
+^^^^^^^^^^^^^^^^
+
+The tile's permutation *p* maps each network output *o* to the input *p*\ [*o*]
+that it carries.
+Outputs 0 to 63 carry the set's 64 entries of the tile (lane *o* watches input
+*p*\ [*o*]).
+Outputs 64 to 255 carry the unselected inputs in increasing order.
+
+At level 0 each table word holds the entries of ports 2\ *j* and 2\ *j*\ +1 in
+bits 7:0 and 15:8 of word *j*.
+The inverse word *j* is {*p*\ [2\ *j*\ +1], *p*\ [2\ *j*]}.
+The forward word *j* is {*f*\ [2\ *j*\ +1], *f*\ [2\ *j*]}, where
+*f*\ [*i*] is the output that carries input *i*.
+
+The SRAMs have no write mask, and a selected input's forward entry is known
+only from the lane that names it.
+The load therefore runs in two passes.
+
+1. Scatter (64 cycles): for each lane *o* in order, the engine writes *o* to
+   the forward SRAM at address *p*\ [*o*], sets bit *p*\ [*o*] of the used map,
+   and writes the inverse words of lanes 0 to 63 as pairs complete.
+2. Gather (192 cycles): for each input pair *j* in order, the engine reads
+   back the scratch entries of the selected inputs 2\ *j* and 2\ *j*\ +1, takes
+   the unselected ones from a running count (64 plus the number of unselected
+   inputs below), and writes forward word *j*.
+   Word *j* lies below the scratch addresses still to be read, so nothing is
+   overwritten before it is read.
+   The inverse fill words 32 to 127 are written in the same pass.
+
+Looping algorithm
+^^^^^^^^^^^^^^^^^
+
+The engine then sets the switches level by level, from level 0 (256 ports) to
+level 6 (4 ports).
+At level *s* the tables are read from bank *s* mod 2 (address bit 7) and the
+next level's tables are written to the other bank.
+
+At level *s* ≥ 1, word *P*·\ *n*\ +\ *x* of a bank holds entry *x* of the
+upper child (bits 7:0) and of the lower child (bits 15:8) of parent
+subnetwork *P* at level *s*-1, where *n* is the child's size.
+Entries are local port numbers.
+
+A loop starts at the lowest input switch *j*\ :sub:`0` of the level that is
+still unset, taken from a priority encoder on the registered map of set
+switches.
+That switch is set straight, so its local input *a* = 2\ *j*\ :sub:`0` goes to
+the upper child.
+Then the engine alternates two table steps, one per cycle.
+
+* Forward step: read *o* = *f*\ [*a*].
+  Output switch *o*/2 is set to *o* mod 2, so that *o* comes from the upper
+  child.
+  The partner output *o* xor 1 must come from the lower child, and its
+  address goes to the inverse SRAM in the same cycle.
+* Inverse step: read *a'* = *p*\ [*o* xor 1].
+  Input switch *a'*/2 is set to 1 - (*a'* mod 2), so that *a'* goes to the
+  lower child.
+  If *a'*/2 is *j*\ :sub:`0`, the loop is closed and the restart select
+  presents the next unset switch's forward address in the same cycle.
+  Otherwise the partner input *a* = *a'* xor 1 goes to the upper child and its
+  address goes to the forward SRAM.
+
+Each step sets one switch and finds two entries of the next level's tables.
+A path from input *a* to output *o* through the upper child gives
+*f*\ :sub:`upper`\ [*a*/2] = *o*/2 and *p*\ :sub:`upper`\ [*o*/2] = *a*/2.
+Both entries of a next-level word become known in the same loop iteration, so
+the words are written whole, in the cycles in which their SRAM is not read.
+Words still pending when a loop closes drain through a one-word queue for
+each SRAM into the free cycles of the next loop, so a new loop costs no
+cycle.
+
+At level 6 the children are the centre switches, which are set directly from
+the level's results: centre switch 2\ *b* (upper child of subnetwork *b*)
+is set when the path through it connects its input 0 to its output 1 or its
+input 1 to its output 0, and likewise the lower child 2\ *b*\ +1.
+No table is written at level 6.
+
+Every level takes 256 steps: a subnetwork of *n* ports has *n*/2 input and
+*n*/2 output switches, and each step sets one of them.
+Sets whose lanes watch a contiguous block of inputs close a loop every two
+steps, 128 loops at a level, which is the case that the free restart serves.
+
+Settings buffer
+^^^^^^^^^^^^^^^
+
+The settings of a level collect in a 384-bit buffer: 128 bits of the input
+stage, 128 of the output stage, and at level 6 also 128 of the centre stage.
+At the end of a level the buffer is copied to a send register, and its four
+words (six at level 6) leave on the row's settings bus while the next level
+runs.
+A tile takes 30 words.
+
+Swap time
+^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Cycles
+   * - repeat check
+     - about 64 a tile
+   * - load (scatter and gather)
+     - about 260 a tile
+   * - looping, 7 levels of 256 steps
+     - 1,792 a tile, plus a few at each level end
+   * - tile total after the check
+     - about 2,100
+
+An engine with *t* tiles takes about *t* · 2,164 cycles.
+With two engines a full route takes about 8,700 cycles, against the
+specification's 21,000/``ENGINES`` = 10,500.
+With one engine it takes about 17,300 (limit 21,000), with three 6,500
+(limit 7,000) and with four 4,300 (limit 5,250).
+
+The table-step loop
+^^^^^^^^^^^^^^^^^^^
+
+The table step is the engine's critical loop: SRAM clock-to-output, byte
+select, partner bit, address mapping, restart select, BIST multiplexer and
+setup, in one 943 ps cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ps at SS
+   * - SRAM clock-to-output, typical view plus 10% derate
+     - 240
+   * - byte select and partner bit
+     - 60
+   * - loop-closed compare and restart select
+     - 110
+   * - address mapping
+     - 60
+   * - BIST multiplexer
+     - 30
+   * - wire
+     - 60
+   * - SRAM address setup
+     - 55
+   * - uncertainty
+     - 30
+   * - total
+     - 645
+
+The remaining 300 ps covers hold buffers on the SRAM address pins.
+The logic is placed between its two SRAMs.
+
+Settings transport and swap
+---------------------------
+
+Each tile row has a registered settings bus along its half of the spine
+(valid, tile, address, 64 data bits).
+A round-robin arbiter on each row bus takes words from the engines that serve
+that row, and holds a word until it is granted.
+``route_ctrl`` counts the words granted and delivered, and issues the swap
+only when every word of the accepted route has reached its tile.
+The swap leaves ``route_ctrl`` through a pipeline of the same depth to every
+tile, so it lands on the same edge in all eight.
