@@ -371,3 +371,92 @@ that row, and holds a word until it is granted.
 only when every word of the accepted route has reached its tile.
 The swap leaves ``route_ctrl`` through a pipeline of the same depth to every
 tile, so it lands on the same edge in all eight.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk_core``
+     - 0.943 ns (1.06 GHz); 10 ns in scan shift
+     - every register but the TAP's, all SRAMs
+   * - ``tck``
+     - 40 ns (25 MHz)
+     - the TAP
+
+The two clocks are asynchronous.
+Every crossing goes through ``sync_2ff``.
+The BIST start bit is one synchronized bit, and the SRAM number travels with
+it as qualified data that is stable before start rises.
+The done bit comes back the same way, and fail and the SRAM number of the run
+are stable before done rises.
+
+``rst_n`` is asserted asynchronously and released through ``reset_sync``.
+Every register of the ``clk_core`` domain takes a synchronous reset from its
+output, and the tiles take it through two registers of the reset fanout
+along the spine.
+The minimum length of 16 cycles covers the synchronizer (2 cycles), the tile
+fanout (2), one clock edge at every register, the BIST start synchronizer (2)
+and the six-cycle trace pipeline, with margin.
+``trst_n`` resets the TAP asynchronously.
+Its minimum length of two ``tck`` cycles lets the core domain see the start
+bit fall, which takes at most three ``clk_core`` cycles, long before the
+reset ends.
+With ``test_mode`` high, ``reset_sync`` passes ``rst_n`` straight through, so
+that scan controls the reset.
+
+Scan and test
+-------------
+
+The design has three modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Settings
+   * - ``func``
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - ``scan_en`` = 1, ``test_mode`` = 1, ``clk_core`` at 10 ns
+   * - ``mbist``
+     - functional, with the SRAMs on the BIST multiplexers
+
+Each tile has eight scan chains, stitched by location after a first global
+placement, each ending in a lockup latch.
+The top has eight chains, and chain *k* runs through the top's own segment
+and then through chain *k* of tiles 0 to 7.
+Clock gates pass the clock while ``scan_en`` is high, and the SRAMs are held
+disabled in shift mode.
+The scan ports stand in the RTL, with the tile's ``scan_out`` tied low, so
+that the hardened views and the RTL have the same ports.
+
+Power
+-----
+
+C4 bumps on a 50 um square grid, VDD and VSS alternating, are the only feed
+points.
+M9 and M8 straps run through the bump columns and rows and carry the die's
+current, and M7 straps at a finer pitch take it down to the tiles' M6 pins and
+to the top's own grid.
+The Benes crossings need the horizontal tracks of M4 and M6, so both levels
+feed their cells mainly through vertical M5 straps, and the tile's sparse M6
+straps form its power pins.
+Straps stop at each sensor keep-out, and the cells around it are fed from the
+sides.
+
+The specification limits the static drop to 3% at 1.25 times the peak
+workload's power.
+Static drop scales with current, so that is 3% / 1.25 = 2.4% at the
+workload's own power, which is what sign-off measures.
+It is shared as 0.6% inside the tile and 1.8% from the bumps to the tile pins
+and the top's cells.
+The top is judged from the real bump sites, with each tile drawing its own
+run's power and each SRAM its Liberty power plus 8 mW (256x256) or 2 mW
+(256x32).
+The tile is judged once for each distinct pattern of top-grid feed points
+over an instance, mirroring included.

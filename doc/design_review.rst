@@ -1,0 +1,175 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second time, by reading, once the
+specification was drafted.
+Each row gives a failing case that was shown against the plan, what was
+changed, and the test or run that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - A set whose lanes watch inputs 0 to 63 makes the filled permutation the
+       identity, so every loop closes after two steps, 128 loops at each of 7
+       levels. At one or two cycles a restart, two engines need over 11,500
+       cycles against 10,500.
+     - high
+     - The restart costs no cycle: a priority encoder on the registered map of
+       set switches gives the next start before the loop closes, and a
+       one-word queue per SRAM drains pending words. Budget from the worst
+       case, about 2,100 cycles a tile.
+     - Engine unit test (identity, block-shifted, reversed, random sets;
+       steps and cycles asserted); bench run ``test=workload`` (figures
+       ``swap_cycles`` and ``table_cycles``); own regressions at
+       ``ENGINES`` = 1, 3 and 4
+   * - R2
+     - Level-0 forward words hold two entries and the SRAM has no write mask.
+       For lane 0 watching input 7 with input 6 unselected, the load knows
+       the forward entry of 6 only after that of 7.
+     - medium
+     - The forward SRAM first holds a scratch lane map, then an in-order pass
+       writes whole words. The load takes about 260 cycles.
+     - Engine unit test: both level-0 tables against the model for the cases
+       lane *k* to input *k* xor 1, lane 0 to input 7, identity and random,
+       with the load's cycle count asserted
+   * - R3
+     - Level 6 sets stages 6, 7 and 8 (384 bits) in a 256-bit buffer, and a
+       free restart lets level 1 write a bit of stage 13 one cycle after level
+       0 set the same bit position of stage 14, before that word has left.
+     - medium
+     - A 384-bit collect buffer is copied to a send register at each level
+       end. A tile takes 30 words.
+     - Engine unit test: every settings word (tile, address, data) against
+       the model; bench: after every swap every lane shows its selected input
+   * - R4
+     - At ``ENGINES`` = 4 two engines serve the north row and can drive its
+       settings bus in the same cycle, so words are lost. At 3 the shares
+       cross rows.
+     - high
+     - A round-robin arbiter on each row bus holds words until granted, and
+       the words delivered are counted before a swap. The share of every
+       engine count is stated in the plan.
+     - Own regressions at ``ENGINES`` = 3 and 4 checking every lane;
+       assertion of one driver a cycle on each row bus
+   * - R5
+     - Set 7 repeats an index only in tile 2. Engines that route as they check
+       would write six tiles, and the swap would put set 7 on six tiles and
+       the old set on two.
+     - high
+     - Every tile is checked before any routing. A swap is taken only after a
+       complete, accepted route, otherwise it gets an error reply and no swap
+       pulse.
+     - Bench cases with a repeat only in tile 2 and only in tile 7, select and
+       swap back to back; assertion that a swap pulse follows only a
+       complete, accepted route
+   * - R6
+     - A packet write completes a store word in the cycle in which an engine
+       reads the same SRAM, so one access is lost. A rewrite of the set being
+       routed gives a route that mixes old and new parts.
+     - high
+     - A fixed-priority arbiter on each store SRAM serves engine reads first
+       and holds packet writes under back-pressure. A write to the set being
+       checked or routed gets ERR_SET_BUSY.
+     - Bench case writing the routed set and another set of the same SRAM at
+       many offsets during a route; assertion of one requester a cycle on each
+       store SRAM
+   * - R7
+     - BIST started in mid-route overwrites the tables, so the engine loops on
+       all-zero entries and the command stream blocks. A core reset alone with
+       the start bit held high starts BIST again.
+     - high
+     - BIST starts only on a rising start bit and only when the router grants
+       the SRAMs while idle. Commands that need the SRAMs get BUSY during
+       BIST, and all sets are unwritten afterwards.
+     - Bench cases starting BIST at a random cycle of a route, and resetting
+       the core alone with start held high; the bench watchdog requires every
+       reply within twice the route time
+   * - R8
+     - BIST select, done and fail crossed through separate synchronizers, so
+       done could be read with a stale fail, or start could arrive a cycle
+       before select.
+     - medium
+     - Select is qualified by the synchronized start, and fail is stable
+       before done rises.
+     - BIST unit test and bench runs at several phases between ``tck`` and
+       ``clk_core``; the sign-off crossings check with the qualified scheme
+   * - R9
+     - Sizing the tile for 50% at first synthesis gives about 58% with scan
+       flops and 65 to 75% with hold buffers and the clock tree.
+     - high
+     - Utilization is measured on the routed tile (cells and taps over the
+       core). The first outline is the synthesized area times 1.35 over 0.5,
+       confirmed on the placed scan netlist.
+     - The floorplan check in CI on the placed tile, and the utilization
+       script on the routed tile
+   * - R10
+     - The SRAM load for IR adds the specified 8 mW and 2 mW to each macro's
+       Liberty power, so the head is judged at about 42 mW instead of 24 mW.
+     - medium
+     - No change. The over-count makes the check harsher, never easier, and
+       the exact subtraction depends on how the workload gates each SRAM.
+     - The top's IR run record lists each SRAM's power beside the specified
+       figure
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - A core reset alone clears the start synchronizer. If the TAP still
+       holds start high, the core sees a rising start after the reset and
+       runs BIST.
+     - high
+     - After a core reset the BIST controller ignores start until it has seen
+       it low.
+     - BIST unit test and bench case: core reset alone with start held high
+   * - S2
+     - Port budgets that count from the clock port leave out the clock
+       insertion delay, which breaks hold on the 2,048 processor inputs.
+     - high
+     - Every port budget counts from the mean clock arrival at the port
+       registers, and the tile is constrained with its budgets derived from
+       the top's.
+     - Sign-off timing (``sdc``, ``clocks``, ``slack``) at both levels
+   * - S3
+     - BIST granted in the middle of a set write overwrites the beats already
+       stored, and the write then completes with an OK reply.
+     - high
+     - BIST is granted only when no set write is open and no store write is
+       pending, and new set writes get BUSY from the grant on.
+     - Bench case: set write paused half-way when BIST is requested
+   * - S4
+     - A TAP reset during BIST clears start, but the run goes on, and a new
+       start for another SRAM can then report the first SRAM's result.
+     - high
+     - A synchronized low start aborts a run and clears done and fail. The
+       SRAM number is captured at each accepted start and reported with the
+       result.
+     - BIST unit test and bench case: TAP reset during BIST, then a run on
+       another SRAM
+   * - S5
+     - The outcome of a select during a route was not defined.
+     - medium
+     - A select during a check or a route gets BUSY and leaves that route
+       unchanged. An accepted select drops a complete route that has not been
+       swapped in.
+     - Bench case: select during a route, then swap
