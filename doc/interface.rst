@@ -278,7 +278,8 @@ The reply to a status read is three beats.
    * - 2
      - 63:32
      - table cycles of the last complete route: for each loop, the cycles from
-       its first table read to its last, summed over loops and engines
+       its first table read to its last, both included, summed over loops and
+       engines
 
 Command rules
 -------------

@@ -96,8 +96,8 @@ fan-in cone.
 All 128 switches of stages 0 to 7 exist, with only output 0 of each centre
 switch used.
 Stage 8 has 64 switches (local switch 0 of each level-6 subnetwork, output 0
-only), and stages 9 to 14 have 32 switches each (local switches 0 to
-64/2\ :sup:`s`\ -1 of each subnetwork).
+only), and stages 9 to 14 have 32 switches each (in stage 14-\ *s*, local
+switches 0 to 32/2\ :sup:`s`\ -1 of each subnetwork of level *s*).
 That is 1280 stored setting bits.
 Settings of switches outside the cone are accepted and dropped.
 
