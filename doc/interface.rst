@@ -400,7 +400,8 @@ comes out first.
 MBIST_CTRL takes its new value at Update-DR and reads back its value at
 Capture-DR.
 MBIST_STATUS is loaded at Capture-DR.
-Done and fail are 0 until a run ends; fail is stable whenever done is 1.
+Done, fail and the SRAM number of the run read 0 until a run ends, and fail is
+stable whenever done is 1.
 
 Resets
 ------
@@ -431,6 +432,9 @@ A core reset marks every set unwritten, aborts a BIST run, and leaves no route.
 A core reset alone leaves the TAP as it is.
 After it, the BIST controller ignores the start bit until it has seen the bit
 low, so a start bit that stays high across the reset requests no run.
+A start bit that rises within two ``clk_core`` cycles after the reset ends
+cannot be told from one held across it, so it is ignored too and must fall
+and rise again.
 
 A TAP reset alone clears the start bit.
 The core domain sees it fall within three ``clk_core`` cycles, which aborts a
