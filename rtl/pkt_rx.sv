@@ -91,10 +91,11 @@ module pkt_rx (
   logic             data_early_last;
 
   // Input skid buffer
-  // Ready is a flop for the port's output budget. Data loads whenever ready
-  // is high, because the entry that it overwrites is then free.
-  assign pkt_in_tready = in_ready;
-  assign accept = pkt_in_tvalid && in_ready;
+  // Ready is a flop for the port's output budget, gated by the reset so that
+  // it falls as soon as the reset is asserted. Data loads whenever ready is
+  // high, because the entry that it overwrites is then free.
+  assign pkt_in_tready = in_ready && rst_n;
+  assign accept = pkt_in_tvalid && pkt_in_tready;
   assign head_valid = (count != 2'd0);
   assign head_data = entry_data[read_ptr];
   assign head_last = entry_last[read_ptr];

@@ -42,11 +42,12 @@ module pkt_tx (
   logic        park_reply;
 
   assign pkt_out_tdata = head_beat0;
-  assign pkt_out_tvalid = head_valid;
+  // Drop valid as soon as the reset is asserted
+  assign pkt_out_tvalid = head_valid && rst_n;
   assign pkt_out_tlast = head_last;
 
   // Decide where beats move
-  assign advance = head_valid && pkt_out_tready;
+  assign advance = pkt_out_tvalid && pkt_out_tready;
   assign shift = advance && !head_last;
   assign pop = advance && head_last;
   assign load_from_next = pop && next_valid;
