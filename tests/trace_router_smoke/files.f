@@ -14,6 +14,7 @@ rtl/swap_fanout.sv
 rtl/jtag_tap.sv
 rtl/mbist_ctrl.sv
 rtl/probe_store.sv
+rtl/engine_start_encoder.sv
 rtl/route_engine.sv
 rtl/route_ctrl.sv
 rtl/pkt_rx.sv
