@@ -4,3 +4,19 @@
 SIM ?= poppy sim
 SIM_THREADS ?= 2
 SIM_RUN = $(SIM) --threads $(SIM_THREADS)
+
+# Synthesis: a Tcl script with its words, or the reference for equivalence
+SYNTH ?= gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+
+# Place and route: runs an OpenROAD Tcl script and exits
+PNR ?= laypnr
+PNR_RUN = $(PNR) -exit
+
+# Equivalence: a netlist against the RTL reference
+EQUIV ?= eqcheck
+EQUIV_RUN = python3 tools/eqcheck_run.py --tool $(EQUIV)
+
+# Layout pictures, drawn offscreen
+VIEWER ?= openroad
+VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -gui -exit
