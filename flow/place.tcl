@@ -25,6 +25,9 @@ repair_design
 detailed_placement
 check_placement -verbose
 
+# Join the new cells to the supplies
+global_connect
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

@@ -12,6 +12,13 @@ set report $build_dir/reports/place_[string tolower $corner].txt
 file mkdir [file dirname $report]
 puts "report: $corner corner into $report"
 
+# Stop on an unconstrained endpoint or an unclocked register
+with_output_to_variable setup_problems { check_setup -verbose }
+if {[string trim $setup_problems] ne ""} {
+  puts $setup_problems
+  error "report: the constraints leave paths untimed"
+}
+
 # Summarize
 report_worst_slack -max
 report_worst_slack -min

@@ -102,6 +102,22 @@ lassign $placed_utilization_range low high
 result [expr {$utilization >= $low && $utilization <= $high}] \
   "utilization [format %.1f [expr {100 * $utilization}]]% of [format %.1f [expr {$core_area / $dbu / $dbu}]] um2, placed range [expr {100 * $low}]-[expr {100 * $high}]%"
 
+# Supply pins
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      incr open_supplies
+    }
+  }
+}
+result [expr {$open_supplies == 0}] "$open_supplies supply pins of cells off their supply net"
+
 # Macro orientation
 set bad_orient 0
 foreach inst $macros {
