@@ -78,6 +78,8 @@ tile-place: $(TILE_BUILD)/7_place.odb
 tile-report: $(TILE_BUILD)/7_place.odb
 	$(call tile_layout,flow/report.tcl,report_ss,CORNER=SS)
 	$(call tile_layout,flow/report.tcl,report_ff,CORNER=FF)
+	@! grep -h 'STA-0366\|not found' $(TILE_LOGS)/report_ss.log $(TILE_LOGS)/report_ff.log \
+	  || { echo "a constraint matches nothing"; exit 1; }
 
 # Placed netlist against the RTL, in functional mode
 tile-eqcheck: $(TILE_BUILD)/7_place.odb $(TILE_BUILD)/ref/ref.v
