@@ -30,21 +30,20 @@ set_timing_derate -late -net_delay 1.05
 
 # Test modes
 if {$mode eq "func"} {
-  # Hold the scan enable and the test mode low: in functional operation the
-  # top drives both to 0, and shift is timed in its own mode.
+  # Hold scan_en and test_mode low, as the top drives them in functional
+  # operation. Shift paths are timed in their own mode.
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
 }
 if {$mode eq "shift"} {
-  # Hold the scan enable and the test mode high: every flop takes its scan
-  # input and every clock gate is open while the chains shift.
+  # Hold scan_en and test_mode high, so that every flop takes its scan input
+  # and every clock gate stays open while the chains shift.
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
 }
 
 # Drivers and loads
-set inputs [all_inputs]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # Port budgets
