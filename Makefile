@@ -2,8 +2,9 @@
 
 BUILD ?= build
 include tools/tools.mk
+include tools/flow.mk
 
-.PHONY: test test-model test-engine test-tile test-bist
+.PHONY: test test-model test-engine test-tile test-spine test-bist
 
 # Run a unit testbench given by its file list
 define unit_test
@@ -23,3 +24,6 @@ test-tile:
 
 test-bist:
 	$(call unit_test,mbist)
+
+test-spine:
+	$(call unit_test,spine)

@@ -1,0 +1,82 @@
+{
+  "top": "trace_router",
+  "files": [
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_256x256.sv",
+    "rtl/sram_256x32.sv",
+    "rtl/trace_tile.sv",
+    "rtl/trace_pipe.sv",
+    "rtl/step_counter.sv",
+    "rtl/cfg_fanout.sv",
+    "rtl/swap_fanout.sv",
+    "rtl/jtag_tap.sv",
+    "rtl/mbist_ctrl.sv",
+    "rtl/probe_store.sv",
+    "rtl/engine_start_encoder.sv",
+    "rtl/route_engine.sv",
+    "rtl/route_ctrl.sv",
+    "rtl/pkt_rx.sv",
+    "rtl/pkt_tx.sv",
+    "rtl/trace_router.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "tck",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "trace_router_tb",
+    "files": [
+      "tb/trace_router_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/clingfish.py",
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "tools/flow.mk",
+    "sdc": [
+      "constraints/trace_router.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

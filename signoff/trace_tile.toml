@@ -1,0 +1,72 @@
+include = "signoff/trace_tile.limits.toml"
+design = "designs/trace_tile.json"
+
+# Through placement for now; the routed database and GDS follow
+[files]
+synth = "build/trace_tile/synth/synth.v"
+def = "build/trace_tile/7_place.def"
+gds = "build/trace_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/trace_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/trace_tile.sdc"]
+
+# Port budgets derived from the top's in the plan's section on tile budgets
+[[timing.port]]
+name = ["proc_data*"]
+input_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = ["cfg_*", "rst_n"]
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["trace_lane*"]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.250]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added in layout"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each chain ends in a lockup latch"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile has no reset bypass; the port keeps the tile's scan ports equal to the top's"
