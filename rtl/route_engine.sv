@@ -50,19 +50,18 @@ module route_engine #(
 
   localparam int STORE_WORDS = 2 * TILE_COUNT;
 
-  typedef enum logic [3:0] {
-    IDLE,
-    CHECK,
-    CHECK_END,
-    SCATTER,
-    GATHER,
-    LEVEL_START,
-    LEVEL_STEP,
-    LEVEL_END,
-    ROUTE_END
-  } state_t;
+  // One-hot sequence states
+  localparam int IDLE = 0;
+  localparam int CHECK = 1;
+  localparam int CHECK_END = 2;
+  localparam int SCATTER = 3;
+  localparam int GATHER = 4;
+  localparam int LEVEL_START = 5;
+  localparam int LEVEL_STEP = 6;
+  localparam int LEVEL_END = 7;
+  localparam int ROUTE_END = 8;
 
-  state_t state;
+  logic [8:0] state;
   logic [2:0] tile_index;
   logic       last_tile;
 
@@ -116,6 +115,8 @@ module route_engine #(
 
   logic [255:0] lane_buffer;
   logic [5:0]   lane_count;
+  logic [5:0]   lane_count_next;
+  logic         lane_avail;
   logic         read_inflight;
   logic [3:0]   words_left;
   logic [2:0]   request_tile;
@@ -130,8 +131,8 @@ module route_engine #(
   logic         tile_init;
   logic         stream_init;
 
-  assign stream_on = (state == CHECK) || (state == SCATTER);
-  assign lane_take = stream_on && (lane_count != 6'd0);
+  assign stream_on = state[CHECK] || state[SCATTER];
+  assign lane_take = stream_on && lane_avail;
   assign lane_value = lane_buffer[7:0];
 
   // Ask for the next word once its data can only land on an empty buffer
@@ -144,6 +145,7 @@ module route_engine #(
     if (!rst_n) begin
       read_inflight <= 1'b0;
       lane_count <= '0;
+      lane_avail <= 1'b0;
       words_left <= '0;
       request_tile <= '0;
       request_word <= 1'b0;
@@ -154,13 +156,8 @@ module route_engine #(
         read_inflight <= 1'b0;
       end
 
-      if (stream_init) begin
-        lane_count <= '0;
-      end else if (store_rvalid) begin
-        lane_count <= 6'd32;
-      end else if (lane_take) begin
-        lane_count <= lane_count - 6'd1;
-      end
+      lane_count <= lane_count_next;
+      lane_avail <= (lane_count_next != 6'd0);
 
       if (check_init) begin
         words_left <= 4'(STORE_WORDS);
@@ -180,10 +177,24 @@ module route_engine #(
     end
   end
 
+  // Drain the buffer whenever it holds lanes, so the shift and the used map
+  // set hang on a register and not on the state decode
+  always_comb begin
+    if (stream_init) begin
+      lane_count_next = '0;
+    end else if (store_rvalid) begin
+      lane_count_next = 6'd32;
+    end else if (lane_avail) begin
+      lane_count_next = lane_count - 6'd1;
+    end else begin
+      lane_count_next = lane_count;
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     if (store_rvalid) begin
       lane_buffer <= store_rdata;
-    end else if (lane_take) begin
+    end else if (lane_avail) begin
       lane_buffer <= {8'd0, lane_buffer[255:8]};
     end
   end
@@ -193,7 +204,7 @@ module route_engine #(
     if (!rst_n) begin
       lane_index <= '0;
       lane_tile <= '0;
-    end else if ((state == IDLE) || stream_init) begin
+    end else if (state[IDLE] || stream_init) begin
       lane_index <= '0;
       lane_tile <= '0;
     end else if (lane_take) begin
@@ -211,9 +222,28 @@ module route_engine #(
   logic         check_hit;
   logic         check_last;
   logic         tile_lanes_end;
+  logic [7:0]   lane_next;
+  logic [15:0]  lane_high_select;
+  logic [15:0]  lane_low_select;
+  logic [15:0]  used_group_hit;
 
-  assign used_hit = used_map[lane_value];
-  assign check_hit = (state == CHECK) && lane_take && used_hit;
+  // Decode the next head lane a cycle early, so the map lookup and its set
+  // need no wide mux behind the lane buffer
+  assign lane_next = store_rvalid ? store_rdata[7:0] : (lane_avail ? lane_buffer[15:8] : lane_buffer[7:0]);
+
+  always_ff @(posedge clk_core) begin
+    lane_high_select <= 16'd1 << lane_next[7:4];
+    lane_low_select <= 16'd1 << lane_next[3:0];
+  end
+
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      used_group_hit[g] = |(used_map[16*g +: 16] & lane_low_select);
+    end
+  end
+
+  assign used_hit = |(used_group_hit & lane_high_select);
+  assign check_hit = state[CHECK] && lane_take && used_hit;
   assign tile_lanes_end = lane_take && (lane_index == 6'd63);
   assign check_last = tile_lanes_end && (lane_tile == 3'(TILE_COUNT - 1));
 
@@ -242,9 +272,9 @@ module route_engine #(
   assign pair_odd_used = used_map[1];
   assign pair_even = {gather_pair, 1'b0};
   assign pair_odd = {gather_pair, 1'b1};
-  assign gather_read_even = (state == GATHER) && pair_even_used && !even_read;
-  assign gather_read_odd = (state == GATHER) && !gather_read_even && pair_odd_used && !odd_read;
-  assign gather_write = (state == GATHER) && !gather_read_even && !gather_read_odd;
+  assign gather_read_even = state[GATHER] && pair_even_used && !even_read;
+  assign gather_read_odd = state[GATHER] && !gather_read_even && pair_odd_used && !odd_read;
+  assign gather_write = state[GATHER] && !gather_read_even && !gather_read_odd;
 
   // Take scratch lanes for selected inputs and fill numbers for the others
   assign fill_next = 8'd64 + fill_count;
@@ -272,7 +302,7 @@ module route_engine #(
   end
 
   always_ff @(posedge clk_core) begin
-    if (state == IDLE || stream_init) begin
+    if (state[IDLE] || stream_init) begin
       gather_pair <= '0;
       even_read <= 1'b0;
       odd_read <= 1'b0;
@@ -304,10 +334,16 @@ module route_engine #(
 
   // Used map: set by the check and the scatter, shifted by the gather
   always_ff @(posedge clk_core) begin
-    if (state == IDLE || stream_init || ((state == CHECK) && tile_lanes_end)) begin
+    if (state[IDLE] || stream_init || (state[CHECK] && tile_lanes_end)) begin
       used_map <= '0;
-    end else if (lane_take) begin
-      used_map[lane_value] <= 1'b1;
+    end else if (lane_avail) begin
+      for (int g = 0; g < 16; g++) begin
+        for (int b = 0; b < 16; b++) begin
+          if (lane_high_select[g] && lane_low_select[b]) begin
+            used_map[16*g+b] <= 1'b1;
+          end
+        end
+      end
     end else if (gather_write) begin
       used_map <= {2'b00, used_map[255:2]};
     end
@@ -350,7 +386,8 @@ module route_engine #(
   logic [7:0] step_index;
   logic       last_step;
   logic       kick;
-  logic       byte_high;
+  logic       fwd_byte_high;
+  logic       inv_byte_high;
   logic       subnet_parity;
   logic [6:0] loop_start;
   logic       first_pending;
@@ -361,24 +398,31 @@ module route_engine #(
 
   logic [7:0] fwd_entry;
   logic [7:0] inv_entry;
+  logic       closed_low;
+  logic       closed_high;
   logic       closed;
+  logic [7:0] fwd_other_addr;
+  logic [7:0] fwd_restart_addr;
+  logic [7:0] fwd_mapped_addr;
   logic [6:0] fwd_partner_word;
   logic [6:0] inv_partner_word;
-  logic [6:0] next_fwd_word;
   logic       loop_read_fwd;
   logic       loop_read_inv;
 
-  assign kick = (state == LEVEL_START);
-  assign last_step = &step_index;
+  assign kick = state[LEVEL_START];
   assign loop_read_fwd = step_inv && !last_step;
   assign loop_read_inv = step_fwd;
 
   // Select the entry of the current port
-  assign fwd_entry = byte_high ? fwd_rdata[15:8] : fwd_rdata[7:0];
-  assign inv_entry = byte_high ? inv_rdata[15:8] : inv_rdata[7:0];
+  assign fwd_entry = fwd_byte_high ? fwd_rdata[15:8] : fwd_rdata[7:0];
+  assign inv_entry = inv_byte_high ? inv_rdata[15:8] : inv_rdata[7:0];
 
   // Close when the inverse entry lands on the loop's start switch
-  assign closed = step_inv && (&((inv_entry[7:1] ~^ loop_start) | ~local_mask));
+  // Both bytes are compared before the byte select, which keeps the
+  // compare off the select's delay.
+  assign closed_low = &((inv_rdata[7:1] ~^ loop_start) | ~local_mask);
+  assign closed_high = &((inv_rdata[15:9] ~^ loop_start) | ~local_mask);
+  assign closed = step_inv && (inv_byte_high ? closed_high : closed_low);
 
   // Map the partner port to its word in the current bank
   // Level 0 keeps a port pair in one word. Later levels keep one port of
@@ -393,7 +437,9 @@ module route_engine #(
     end
   end
 
-  assign next_fwd_word = closed ? restart_word : fwd_partner_word;
+  // Form both candidate addresses first and let the close pick one
+  assign fwd_restart_addr = loop_read_fwd ? {bank, restart_word} : fwd_other_addr;
+  assign fwd_mapped_addr = loop_read_fwd ? {bank, fwd_partner_word} : fwd_other_addr;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -408,23 +454,26 @@ module route_engine #(
   always_ff @(posedge clk_core) begin
     if (kick) begin
       step_index <= '0;
-      byte_high <= 1'b0;
+      last_step <= 1'b0;
+      fwd_byte_high <= 1'b0;
       subnet_parity <= 1'b0;
       loop_start <= '0;
       first_pending <= 1'b1;
     end else if (step_fwd) begin
       step_index <= step_index + 8'd1;
-      byte_high <= level_zero ? !fwd_entry[0] : subnet_parity;
+      last_step <= (step_index == 8'd254);
+      inv_byte_high <= level_zero ? !fwd_entry[0] : subnet_parity;
       first_pending <= 1'b0;
     end else if (step_inv) begin
       step_index <= step_index + 8'd1;
+      last_step <= (step_index == 8'd254);
       if (closed) begin
-        byte_high <= restart_byte;
+        fwd_byte_high <= restart_byte;
         subnet_parity <= restart_byte;
         loop_start <= restart_switch;
         first_pending <= 1'b1;
       end else begin
-        byte_high <= level_zero ? !inv_entry[0] : subnet_parity;
+        fwd_byte_high <= level_zero ? !inv_entry[0] : subnet_parity;
       end
     end
   end
@@ -474,39 +523,64 @@ module route_engine #(
   // Restart select
 
   logic [127:0] set_switches;
+  logic [127:0] set_switches_next;
+  logic [6:0]   inv_switch;
+  logic [6:0]   event_next;
   logic         event_valid;
   logic [6:0]   event_switch;
+  logic [7:0]   event_high_select;
+  logic [15:0]  event_low_select;
   logic [6:0]   unset_first;
   logic [6:0]   unset_second;
-  logic [6:0]   encoded_first;
-  logic [6:0]   encoded_second;
   logic [6:0]   restart_next;
 
   // Each inverse step sets one input switch: the one it reads, or the next
   // loop's start when it closes. The level start sets switch 0.
-  assign event_valid = result_start || result_inv;
-  assign event_switch = result_start ? 7'd0 : (result_closed ? result_restart : result_switch);
-
-  always_ff @(posedge clk_core) begin
-    if (state != LEVEL_STEP) begin
-      set_switches <= '0;
-    end else if (event_valid) begin
-      set_switches[event_switch] <= 1'b1;
+  always_comb begin
+    for (int k = 0; k < 7; k++) begin
+      inv_switch[k] = local_mask[k] ? inv_entry[k+1] : loop_start[k];
     end
   end
 
-  engine_start_encoder u_start_encoder (
-    .set_map (set_switches),
-    .first   (encoded_first),
-    .second  (encoded_second)
-  );
+  assign event_next = kick ? 7'd0 : (closed ? restart_switch : inv_switch);
 
   always_ff @(posedge clk_core) begin
-    unset_first <= encoded_first;
-    unset_second <= encoded_second;
+    if (!rst_n) begin
+      event_valid <= 1'b0;
+    end else begin
+      event_valid <= kick || step_inv;
+    end
   end
 
-  // Skip the switch set by the latest event, which the map does not hold yet
+  always_ff @(posedge clk_core) begin
+    event_switch <= event_next;
+    event_high_select <= (kick || step_inv) ? 8'd1 << event_next[6:4] : 8'd0;
+    event_low_select <= 16'd1 << event_next[3:0];
+  end
+
+  // The map clears between levels
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      for (int b = 0; b < 16; b++) begin
+        set_switches_next[16*g+b] = state[LEVEL_STEP]
+                                    && (set_switches[16*g+b] || (event_high_select[g] && event_low_select[b]));
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    set_switches <= set_switches_next;
+  end
+
+  // The encoder takes two cycles, so its result holds every event but the latest
+  engine_start_encoder u_start_encoder (
+    .clk     (clk_core),
+    .set_map (set_switches_next),
+    .first   (unset_first),
+    .second  (unset_second)
+  );
+
+  // Skip the switch set by the latest event, which the encoder does not hold yet
   assign restart_next = (unset_first == event_switch) ? unset_second : unset_first;
 
   always_ff @(posedge clk_core) begin
@@ -586,7 +660,7 @@ module route_engine #(
   logic        fwd_pop;
   logic        inv_pop;
 
-  assign level_active = (state == LEVEL_STEP) || (state == LEVEL_END);
+  assign level_active = state[LEVEL_STEP] || state[LEVEL_END];
   assign fwd_pop = level_active && fwd_queue_valid[0] && !loop_read_fwd;
   assign inv_pop = level_active && inv_queue_valid[0] && !loop_read_inv;
 
@@ -648,49 +722,50 @@ module route_engine #(
   always_comb begin
     fwd_ce = 1'b0;
     fwd_we = 1'b0;
-    fwd_addr = {bank, 7'd0};
+    fwd_other_addr = {bank, 7'd0};
     fwd_wdata = {16'd0, 1'b0, fwd_queue_data[0][13:7], 1'b0, fwd_queue_data[0][6:0]};
-    case (state)
-      SCATTER: begin
+    unique case (1'b1)
+      state[SCATTER]: begin
         fwd_ce = lane_take;
         fwd_we = 1'b1;
-        fwd_addr = lane_value;
+        fwd_other_addr = lane_value;
         fwd_wdata = {26'd0, lane_index};
       end
-      GATHER: begin
+      state[GATHER]: begin
         fwd_ce = 1'b1;
         fwd_we = gather_write;
-        fwd_addr = gather_write ? {1'b0, gather_pair} : {gather_pair, gather_read_odd};
+        fwd_other_addr = gather_write ? {1'b0, gather_pair} : {gather_pair, gather_read_odd};
         fwd_wdata = {16'd0, fwd_entry_odd, fwd_entry_even};
       end
-      LEVEL_START: begin
+      state[LEVEL_START]: begin
         fwd_ce = 1'b1;
       end
       default: begin
         fwd_ce = fwd_pop;
         fwd_we = 1'b1;
-        fwd_addr = {!bank, fwd_queue_word[0]};
+        fwd_other_addr = {!bank, fwd_queue_word[0]};
       end
     endcase
     if (loop_read_fwd) begin
       fwd_ce = 1'b1;
       fwd_we = 1'b0;
-      fwd_addr = {bank, next_fwd_word};
     end
   end
+
+  assign fwd_addr = closed ? fwd_restart_addr : fwd_mapped_addr;
 
   always_comb begin
     inv_ce = 1'b0;
     inv_we = 1'b1;
     inv_addr = {!bank, inv_queue_word[0]};
     inv_wdata = {16'd0, 1'b0, inv_queue_data[0][13:7], 1'b0, inv_queue_data[0][6:0]};
-    case (state)
-      SCATTER: begin
+    unique case (1'b1)
+      state[SCATTER]: begin
         inv_ce = lane_take && lane_index[0];
         inv_addr = {3'd0, lane_index[5:1]};
         inv_wdata = {16'd0, lane_value, lane_even_input};
       end
-      GATHER: begin
+      state[GATHER]: begin
         inv_ce = gather_write && fill_write;
         inv_addr = {1'b0, 7'd32 + fill_count[7:1]};
         inv_wdata = {16'd0, fill_high, fill_low};
@@ -714,12 +789,13 @@ module route_engine #(
   logic         buffer_copy;
   logic         buffer_copied;
   logic [63:0]  send_word [6];
-  logic [4:0]   send_addr [6];
+  logic [2:0]   send_pointer;
+  logic [2:0]   send_level;
   logic [2:0]   send_left;
   logic [2:0]   send_tile;
 
   always_ff @(posedge clk_core) begin
-    if (state == IDLE || buffer_copy) begin
+    if (state[IDLE] || buffer_copy) begin
       in_stage_bits <= '0;
       out_stage_bits <= '0;
       centre_bits <= '0;
@@ -740,7 +816,7 @@ module route_engine #(
   end
 
   // Copy once the level's last result is in and the send register is empty
-  assign buffer_copy = (state == LEVEL_END) && !buffer_copied && !result_fwd && !result_inv
+  assign buffer_copy = state[LEVEL_END] && !buffer_copied && !result_fwd && !result_inv
                        && (send_left == 3'd0);
 
   always_ff @(posedge clk_core) begin
@@ -748,7 +824,7 @@ module route_engine #(
       buffer_copied <= 1'b0;
       send_left <= '0;
     end else begin
-      if (state != LEVEL_END) begin
+      if (!state[LEVEL_END]) begin
         buffer_copied <= 1'b0;
       end else if (buffer_copy) begin
         buffer_copied <= 1'b1;
@@ -771,38 +847,36 @@ module route_engine #(
       send_word[3] <= level_six ? centre_bits[127:64] : out_stage_bits[127:64];
       send_word[4] <= out_stage_bits[63:0];
       send_word[5] <= out_stage_bits[127:64];
-    end else if (cfg_req && cfg_gnt) begin
-      for (int w = 0; w < 5; w++) begin
-        send_word[w] <= send_word[w+1];
-      end
     end
   end
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       send_tile <= '0;
-      for (int w = 0; w < 6; w++) begin
-        send_addr[w] <= '0;
-      end
+      send_level <= '0;
+      send_pointer <= '0;
     end else if (buffer_copy) begin
       send_tile <= 3'(TILE_FIRST) + tile_index;
-      send_addr[0] <= {1'b0, level, 1'b0};
-      send_addr[1] <= {1'b0, level, 1'b1};
-      send_addr[2] <= level_six ? 5'd14 : 5'd28 - {1'b0, level, 1'b0};
-      send_addr[3] <= level_six ? 5'd15 : 5'd29 - {1'b0, level, 1'b0};
-      send_addr[4] <= 5'd16;
-      send_addr[5] <= 5'd17;
+      send_level <= level;
+      send_pointer <= '0;
     end else if (cfg_req && cfg_gnt) begin
-      for (int w = 0; w < 5; w++) begin
-        send_addr[w] <= send_addr[w+1];
-      end
+      send_pointer <= send_pointer + 3'd1;
+    end
+  end
+
+  always_comb begin
+    if (send_pointer[2:1] == 2'd0) begin
+      cfg_addr = {1'b0, send_level, send_pointer[0]};
+    end else if (send_level == 3'd6) begin
+      cfg_addr = 5'd12 + {2'd0, send_pointer};
+    end else begin
+      cfg_addr = {4'd14 - {1'b0, send_level}, send_pointer[0]};
     end
   end
 
   assign cfg_req = (send_left != 3'd0);
   assign cfg_tile = send_tile;
-  assign cfg_addr = send_addr[0];
-  assign cfg_data = send_word[0];
+  assign cfg_data = send_word[send_pointer];
 
   // Sequence
 
@@ -810,14 +884,14 @@ module route_engine #(
 
   assign last_tile = (tile_index == 3'(TILE_COUNT - 1));
   assign queues_empty = !fwd_queue_valid[0] && !inv_queue_valid[0] && !result_fwd && !result_inv;
-  assign check_init = (state == IDLE) && check_start;
-  assign route_init = (state == IDLE) && route_start && !check_start;
-  assign tile_init = (state == LEVEL_END) && level_six && buffer_copied && queues_empty && !last_tile;
+  assign check_init = state[IDLE] && check_start;
+  assign route_init = state[IDLE] && route_start && !check_start;
+  assign tile_init = state[LEVEL_END] && level_six && buffer_copied && queues_empty && !last_tile;
   assign stream_init = check_init || route_init || tile_init;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      state <= IDLE;
+      state <= 9'd1 << IDLE;
       tile_index <= '0;
       level <= '0;
       check_done <= 1'b0;
@@ -828,102 +902,127 @@ module route_engine #(
     end else begin
       check_done <= 1'b0;
       route_done <= 1'b0;
-      case (state)
-        IDLE: begin
+      unique case (1'b1)
+        state[IDLE]: begin
           if (check_start) begin
-            state <= CHECK;
+            state <= 9'd1 << CHECK;
             check_repeat <= 1'b0;
           end else if (route_start) begin
-            state <= SCATTER;
+            state <= 9'd1 << SCATTER;
             tile_index <= '0;
           end
         end
-        CHECK: begin
+        state[CHECK]: begin
           if (check_hit) begin
-            state <= CHECK_END;
+            state <= 9'd1 << CHECK_END;
             check_repeat <= 1'b1;
             repeat_tile <= 3'(TILE_FIRST) + lane_tile;
             repeat_index <= lane_value;
           end else if (check_last) begin
-            state <= CHECK_END;
+            state <= 9'd1 << CHECK_END;
           end
         end
-        CHECK_END: begin
+        state[CHECK_END]: begin
           if (!read_inflight) begin
-            state <= IDLE;
+            state <= 9'd1 << IDLE;
             check_done <= 1'b1;
           end
         end
-        SCATTER: begin
+        state[SCATTER]: begin
           if (tile_lanes_end) begin
-            state <= GATHER;
+            state <= 9'd1 << GATHER;
           end
         end
-        GATHER: begin
+        state[GATHER]: begin
           if (gather_write && (gather_pair == 7'd127)) begin
-            state <= LEVEL_START;
+            state <= 9'd1 << LEVEL_START;
             level <= '0;
           end
         end
-        LEVEL_START: begin
-          state <= LEVEL_STEP;
+        state[LEVEL_START]: begin
+          state <= 9'd1 << LEVEL_STEP;
         end
-        LEVEL_STEP: begin
+        state[LEVEL_STEP]: begin
           if (step_inv && last_step) begin
-            state <= LEVEL_END;
+            state <= 9'd1 << LEVEL_END;
           end
         end
-        LEVEL_END: begin
+        state[LEVEL_END]: begin
           if (buffer_copied && queues_empty) begin
             if (!level_six) begin
-              state <= LEVEL_START;
+              state <= 9'd1 << LEVEL_START;
               level <= level + 3'd1;
             end else if (!last_tile) begin
-              state <= SCATTER;
+              state <= 9'd1 << SCATTER;
               tile_index <= tile_index + 3'd1;
             end else begin
-              state <= ROUTE_END;
+              state <= 9'd1 << ROUTE_END;
             end
           end
         end
-        ROUTE_END: begin
+        state[ROUTE_END]: begin
           if (send_left == 3'd0) begin
-            state <= IDLE;
+            state <= 9'd1 << IDLE;
             route_done <= 1'b1;
           end
         end
         default: begin
-          state <= IDLE;
+          state <= 9'd1 << IDLE;
         end
       endcase
     end
   end
 
-  assign busy = (state != IDLE);
+  assign busy = !state[IDLE];
 
   // Table step and cycle counts
 
-  logic loop_cycle;
+  logic        loop_cycle;
+  logic        step_taken;
+  logic [7:0]  steps_low;
+  logic [23:0] steps_high;
+  logic        steps_carry;
+  logic [7:0]  cycles_low;
+  logic [23:0] cycles_high;
+  logic        cycles_carry;
 
   // A loop is open from the data of its first read to that of its last
   assign loop_cycle = loop_open || (step_fwd && first_pending);
+  assign step_taken = step_fwd || step_inv;
 
+  // Step the upper part a cycle after the low byte wraps, which keeps the
+  // increment short. Both counts settle before the route ends.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       loop_open <= 1'b0;
-      table_steps <= '0;
-      table_cycles <= '0;
+      steps_low <= '0;
+      steps_high <= '0;
+      steps_carry <= 1'b0;
+      cycles_low <= '0;
+      cycles_high <= '0;
+      cycles_carry <= 1'b0;
     end else begin
       loop_open <= loop_cycle && !(step_inv && (closed || last_step));
       if (route_init) begin
-        table_steps <= '0;
-        table_cycles <= '0;
+        steps_low <= '0;
+        steps_high <= '0;
+        steps_carry <= 1'b0;
+        cycles_low <= '0;
+        cycles_high <= '0;
+        cycles_carry <= 1'b0;
       end else begin
-        table_steps <= table_steps + 32'(step_fwd || step_inv);
-        table_cycles <= table_cycles + 32'(loop_cycle);
+        steps_low <= steps_low + 8'(step_taken);
+        steps_carry <= step_taken && (&steps_low);
+        steps_high <= steps_high + 24'(steps_carry);
+        cycles_low <= cycles_low + 8'(loop_cycle);
+        cycles_carry <= loop_cycle && (&cycles_low);
+        cycles_high <= cycles_high + 24'(cycles_carry);
       end
     end
   end
+
+  assign table_steps = {steps_high, steps_low};
+  assign table_cycles = {cycles_high, cycles_low};
 
   // Checks
 
