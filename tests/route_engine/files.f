@@ -1,4 +1,4 @@
-tb/models/fakeram7_256x32.v
+tests/route_engine/fakeram7_256x32_strict.v
 rtl/sram_256x32.sv
 rtl/engine_start_encoder.sv
 rtl/route_engine.sv
