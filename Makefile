@@ -27,3 +27,21 @@ test-bist:
 
 test-spine:
 	$(call unit_test,spine)
+
+# Unit tests of the model and the RTL units
+test: test-model test-engine test-tile test-spine test-bist
+
+# Sign-off's front checks on the sources of each level
+.PHONY: front-tile front-top top-early ci
+SIGNOFF_FRONT ?= lock,design,bench
+
+front-tile:
+	@echo "== sign-off front checks: trace_tile"
+	signoff run signoff/trace_tile.toml --only $(SIGNOFF_FRONT) --out $(BUILD)/signoff/trace_tile.front
+
+front-top:
+	@echo "== sign-off front checks: trace_router"
+	signoff run signoff/trace_router.toml --only $(SIGNOFF_FRONT) --out $(BUILD)/signoff/trace_router.front
+
+# Everything that CI runs
+ci: test front-tile front-top tile-flow top-early

@@ -460,3 +460,77 @@ run's power and each SRAM its Liberty power plus 8 mW (256x256) or 2 mW
 (256x32).
 The tile is judged once for each distinct pattern of top-grid feed points
 over an instance, mirroring included.
+
+Tile port budgets
+-----------------
+
+Every tile budget counts from the tile's reference point, the mean
+``clk_core`` arrival at the tile's registers.
+The top's clock tree must make that equal to the mean arrival at the top's own
+registers, within 15 ps.
+A register-to-register cycle leaves 943 - 30 = 913 ps after the setup
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Max
+     - Min
+     - Derivation
+   * - ``proc_data``
+     - outer
+     - 420 ps
+     - -10 ps
+     - the top's 380 ps at its port, which lies right over the tile pin, plus
+       about 25 ps for the top's port buffer and wire, plus 15 ps of skew;
+       the minimum is the buffer at FF (8 ps) less the skew
+   * - ``cfg_*``, ``cfg_swap``, ``rst_n``
+     - inner
+     - 450 ps
+     - 0
+     - spine registers beside the tile column: clock to output, spine wire
+       and skew; the tile keeps 463 ps for its input buffers, enable and
+       reset trees and setup
+   * - ``trace_lane``
+     - inner
+     - 450 ps
+     - 0
+     - the first ``trace_pipe`` rank on the spine: wire, buffer, setup and
+       skew; the tile keeps 463 ps for clock to output and its path to the pin
+   * - ``scan_en``, ``test_mode``
+     - inner
+     - 450 ps
+     - 0
+     - static in each mode, timed like the settings so that ``scan_en`` gets a
+       buffer tree
+   * - ``scan_in``
+     - inner
+     - 650 ps (func), 2 ns (shift)
+     - 0
+     - in func mode the previous chain's lockup latch launches on the falling
+       edge: 472 + 50 (latch) + 40 (tile path) + 60 (spine hop) = 622 ps
+   * - ``scan_out``
+     - inner
+     - 250 ps (func), 2 ns (shift)
+     - 0
+     - the hop and the next tile's path to its first flop, about 120 ps
+
+Sizes
+-----
+
+Cells are counted at the first synthesis of each level, with registers kept
+by name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate in the specification
+     - First synthesis
+     - Registers
+   * - ``trace_tile``
+     - 26,000
+     - 8,240
+     - 3,079 (1,280 shadow, 1,280 active, 519 rank and settings input)
