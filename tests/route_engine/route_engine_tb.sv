@@ -58,6 +58,13 @@ module route_engine_tb;
   logic [4:0]         set_index = '0;
   logic [ENGINES-1:0] check_seen;
   logic [ENGINES-1:0] route_seen;
+  logic               scan_en = 1'b0;
+  logic               bist_sel_fwd = 1'b0;
+  logic               bist_sel_inv = 1'b0;
+  logic               bist_ce = 1'b0;
+  logic               bist_we = 1'b0;
+  logic [7:0]         bist_addr = '0;
+  logic [31:0]        bist_wdata = '0;
   int                 store_grant_percent = 70;
   int                 cfg_grant_percent = 60;
 
@@ -94,7 +101,7 @@ module route_engine_tb;
     ) u_dut (
       .clk_core       (clk_core),
       .rst_n          (rst_n),
-      .scan_en        (1'b0),
+      .scan_en        (scan_en),
       .check_start    (check_start[e]),
       .route_start    (route_start[e]),
       .set_index      (set_index),
@@ -118,12 +125,12 @@ module route_engine_tb;
       .cfg_tile       (cfg_tile),
       .cfg_addr       (cfg_addr),
       .cfg_data       (cfg_data),
-      .bist_sel_fwd   (1'b0),
-      .bist_sel_inv   (1'b0),
-      .bist_ce        (1'b0),
-      .bist_we        (1'b0),
-      .bist_addr      (8'd0),
-      .bist_wdata     (32'd0),
+      .bist_sel_fwd   (bist_sel_fwd),
+      .bist_sel_inv   (bist_sel_inv),
+      .bist_ce        (bist_ce),
+      .bist_we        (bist_we),
+      .bist_addr      (bist_addr),
+      .bist_wdata     (bist_wdata),
       .bist_rdata_fwd (bist_rdata_fwd),
       .bist_rdata_inv (bist_rdata_inv)
     );
@@ -395,6 +402,13 @@ module route_engine_tb;
                route_cycles, table_steps, table_cycles, word_count);
     endtask
 
+    // Control outputs must be known once reset has acted
+    always @(negedge clk_core) begin
+      if (rst_n && $isunknown({busy, check_done, route_done, store_req, cfg_req, check_repeat})) begin
+        fail($sformatf("engine %0d drives an unknown control output", e));
+      end
+    end
+
     always @(posedge clk_core) begin
       if (check_done) begin
         check_seen[e] <= 1'b1;
@@ -448,6 +462,49 @@ module route_engine_tb;
     @(negedge clk_core);
   endtask
 
+  // Access both table SRAMs through the BIST pins, once in shift mode
+  task automatic bist_access(bit inverse, bit shift, logic [7:0] address, logic [31:0] data);
+    @(posedge clk_core);
+    #0.1;
+    scan_en = shift;
+    bist_sel_fwd = !inverse;
+    bist_sel_inv = inverse;
+    bist_ce = 1'b1;
+    bist_we = 1'b1;
+    bist_addr = address;
+    bist_wdata = data;
+    @(posedge clk_core);
+    #0.1;
+    scan_en = 1'b0;
+    bist_we = 1'b0;
+    @(posedge clk_core);
+    #0.1;
+    bist_ce = 1'b0;
+    bist_sel_fwd = 1'b0;
+    bist_sel_inv = 1'b0;
+  endtask
+
+  task automatic bist_check();
+    for (int side = 0; side < 2; side++) begin
+      automatic logic [31:0] word = 32'h5a00_0000 | 32'(side << 16) | 32'h00c3;
+      bist_access(side[0], 1'b0, 8'h9d, word);
+      if ((side ? g_engine[2].bist_rdata_inv : g_engine[2].bist_rdata_fwd) !== word) begin
+        fail($sformatf("BIST reads %h from the %s table, wrote %h", side ? g_engine[2].bist_rdata_inv
+                       : g_engine[2].bist_rdata_fwd, side ? "inverse" : "forward", word));
+      end else begin
+        pass();
+      end
+      bist_access(side[0], 1'b1, 8'h9d, ~word);
+      if ((side ? g_engine[2].u_dut.u_inv_ram.u_macro.mem[8'h9d] : g_engine[2].u_dut.u_fwd_ram.u_macro.mem[8'h9d])
+          !== word) begin
+        fail($sformatf("a BIST write in shift mode reaches the %s table", side ? "inverse" : "forward"));
+      end else begin
+        pass();
+      end
+    end
+    $display("BIST access to both tables: %0d passed, %0d failed", passed, failed);
+  endtask
+
   // Run check and route on every case
   initial begin
     if (!$value$plusargs("cases=%s", case_dir)) begin
@@ -460,6 +517,7 @@ module route_engine_tb;
     repeat (20) @(negedge clk_core);
     rst_n = 1'b1;
     repeat (5) @(negedge clk_core);
+    bist_check();
 
     for (int c = 0; c < CASES; c++) begin
       read_case(c);
