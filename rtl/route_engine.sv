@@ -332,7 +332,7 @@ module route_engine #(
     end
   end
 
-  // Used map: set by the check and the scatter, shifted by the gather
+  // Set the used map by lane and shift it by pair
   always_ff @(posedge clk_core) begin
     if (state[IDLE] || stream_init || (state[CHECK] && tile_lanes_end)) begin
       used_map <= '0;
@@ -349,7 +349,7 @@ module route_engine #(
     end
   end
 
-  // Scatter: the previous even lane's input completes an inverse word
+  // Hold each even lane's input for its inverse word
   logic [7:0] lane_even_input;
 
   always_ff @(posedge clk_core) begin
@@ -370,7 +370,7 @@ module route_engine #(
 
   assign bank = level[0];
 
-  // Register the masks of the level, bit k set where k < 7 - level
+  // Register the level's masks
   always_ff @(posedge clk_core) begin
     level_zero <= (level == 3'd0);
     level_six <= (level == 3'd6);
@@ -534,8 +534,8 @@ module route_engine #(
   logic [6:0]   unset_second;
   logic [6:0]   restart_next;
 
-  // Each inverse step sets one input switch: the one it reads, or the next
-  // loop's start when it closes. The level start sets switch 0.
+  // Each inverse step sets one input switch, the one that it reads or, when
+  // it closes, the next loop's start. The level start sets switch 0.
   always_comb begin
     for (int k = 0; k < 7; k++) begin
       inv_switch[k] = local_mask[k] ? inv_entry[k+1] : loop_start[k];
@@ -558,7 +558,7 @@ module route_engine #(
     event_low_select <= 16'd1 << event_next[3:0];
   end
 
-  // The map clears between levels
+  // Clear the map between levels
   always_comb begin
     for (int g = 0; g < 8; g++) begin
       for (int b = 0; b < 16; b++) begin
@@ -572,7 +572,7 @@ module route_engine #(
     set_switches <= set_switches_next;
   end
 
-  // The encoder takes two cycles, so its result holds every event but the latest
+  // Encode the lowest two unset switches in two cycles
   engine_start_encoder u_start_encoder (
     .clk     (clk_core),
     .set_map (set_switches_next),
@@ -859,7 +859,7 @@ module route_engine #(
       send_tile <= 3'(TILE_FIRST) + tile_index;
       send_level <= level;
       send_pointer <= '0;
-    end else if (cfg_req && cfg_gnt) begin
+    end else if (cfg_req && cfg_gnt && (send_left != 3'd1)) begin
       send_pointer <= send_pointer + 3'd1;
     end
   end
