@@ -118,7 +118,7 @@ module route_engine #(
   logic [5:0]   lane_count_next;
   logic         lane_avail;
   logic         read_inflight;
-  logic [3:0]   words_left;
+  logic [4:0]   words_left;
   logic [2:0]   request_tile;
   logic         request_word;
   logic         stream_on;
@@ -136,7 +136,7 @@ module route_engine #(
   assign lane_value = lane_buffer[7:0];
 
   // Ask for the next word once its data can only land on an empty buffer
-  assign store_req = stream_on && (words_left != 4'd0) && !read_inflight && (lane_count <= 6'd3);
+  assign store_req = stream_on && (words_left != 5'd0) && !read_inflight && (lane_count <= 6'd3);
   assign store_tile = 3'(TILE_FIRST) + request_tile;
   assign store_word = request_word;
   assign store_set = set_index;
@@ -160,15 +160,15 @@ module route_engine #(
       lane_avail <= (lane_count_next != 6'd0);
 
       if (check_init) begin
-        words_left <= 4'(STORE_WORDS);
+        words_left <= 5'(STORE_WORDS);
         request_tile <= '0;
         request_word <= 1'b0;
       end else if (stream_init) begin
-        words_left <= 4'd2;
+        words_left <= 5'd2;
         request_tile <= route_init ? 3'd0 : tile_index + 3'd1;
         request_word <= 1'b0;
       end else if (store_req && store_gnt) begin
-        words_left <= words_left - 4'd1;
+        words_left <= words_left - 5'd1;
         request_word <= !request_word;
         if (request_word) begin
           request_tile <= request_tile + 3'd1;
