@@ -20,3 +20,6 @@ EQUIV_RUN = python3 tools/eqcheck_run.py --tool $(EQUIV)
 # Layout pictures, drawn offscreen
 VIEWER ?= openroad
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -gui -exit
+
+# Simulator option that sets a parameter of the testbench top: $(call SIM_PARAM,NAME,VALUE)
+SIM_PARAM = -G $(1)=$(2)
