@@ -4,7 +4,7 @@ BUILD ?= build
 include tools/tools.mk
 include tools/flow.mk
 
-.PHONY: test test-model test-engine test-tile test-spine test-bist
+.PHONY: test test-model test-engine test-tile test-spine test-bist test-smoke test-rules
 
 # Run a unit testbench given by its file list
 define unit_test
@@ -29,7 +29,7 @@ test-spine:
 	$(call unit_test,spine)
 
 # Unit tests of the model and the RTL units
-test: test-model test-engine test-tile test-spine test-bist
+test: test-model test-engine test-tile test-spine test-bist test-smoke test-rules
 
 # Sign-off's front checks on the sources of each level
 .PHONY: front-tile front-top top-early ci
@@ -45,3 +45,17 @@ front-top:
 
 # Everything that CI runs
 ci: test front-tile front-top tile-flow top-early
+
+test-smoke:
+	$(call unit_test,trace_router_smoke)
+
+# Command rules at every engine count
+test-rules:
+	@mkdir -p $(BUILD)/tests/rules
+	@for engines in 1 2 3 4; do \
+	  echo "== command rules at ENGINES = $$engines"; \
+	  log=$(BUILD)/tests/rules/engines_$$engines.log; \
+	  $(SIM_RUN) -f tests/trace_router_smoke/rules.f --top trace_router_rules_tb \
+	    $(call SIM_PARAM,ENGINES,$$engines) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  grep 'route cycles' $$log; tail -1 $$log; \
+	done
