@@ -62,7 +62,8 @@
   "model": "model/clingfish.py",
   "macros": [
     "fakeram7_256x256",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "trace_tile"
   ],
   "platform": "asap7",
   "flow": {

@@ -1,0 +1,40 @@
+include = "signoff/trace_router.limits.toml"
+design = "designs/trace_router.json"
+
+# Through placement for now; the routed database and GDS follow
+[files]
+synth = "build/trace_router/synth/synth.v"
+def = "build/trace_router/final.def"
+gds = "build/trace_router/final.gds"
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "trace_tile"
+lef = "build/trace_tile/views/trace_tile.lef"
+gds = "build/trace_tile/final.gds"
+lib = { slow = "build/trace_tile/views/trace_tile_SS.lib", typical = "build/trace_tile/views/trace_tile_TT.lib", fast = "build/trace_tile/views/trace_tile_FF.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/trace_router.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/trace_router.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/trace_router.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added in layout"
