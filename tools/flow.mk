@@ -1,4 +1,4 @@
-# Tile flow through placement
+# Tile flow
 
 BUILD ?= build
 TILE_BUILD = $(BUILD)/trace_tile
@@ -15,7 +15,8 @@ TILE_LIB_FILES = SEQ_%_SS_nldm_220123.lib AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS
 TILE_LIBS = $(foreach flavor,RVT LVT,$(addprefix $(ASAP7_LIB_DIR)/asap7sc7p5t_,$(subst %,$(flavor),$(TILE_LIB_FILES))))
 
 .PHONY: tile-synth tile-floorplan tile-place tile-report tile-eqcheck tile-check tile-check-test \
-  tile-picture tile-early tile-flow
+  tile-picture tile-early tile-flow tile-cts tile-groute tile-route tile-final tile-gds tile-route-report \
+  tile-views tile-route-picture tile-layout
 
 # Run one layout stage, keep its log and show its own lines
 # $(1) script, $(2) log name, $(3) environment of the run
@@ -73,6 +74,73 @@ $(TILE_BUILD)/7_place.odb: flow/place.tcl $(TILE_SETTINGS) $(TILE_SDC) $(TILE_BU
 tile-floorplan: $(TILE_BUILD)/3_grid.odb
 
 tile-place: $(TILE_BUILD)/7_place.odb
+
+# Clock tree, routing and fill, each from the database of the one before
+TILE_REPAIR_SETTINGS = $(TILE_SETTINGS) flow/slack.tcl $(TILE_SDC)
+
+$(TILE_BUILD)/8_cts.odb: flow/cts.tcl $(TILE_REPAIR_SETTINGS) $(TILE_BUILD)/7_place.odb
+	$(call tile_layout,flow/cts.tcl,cts)
+
+$(TILE_BUILD)/9_cts_repair.odb: flow/cts_repair.tcl $(TILE_REPAIR_SETTINGS) $(TILE_BUILD)/8_cts.odb
+	$(call tile_layout,flow/cts_repair.tcl,cts_repair)
+
+$(TILE_BUILD)/10_groute.odb: flow/groute.tcl $(TILE_REPAIR_SETTINGS) $(TILE_BUILD)/9_cts_repair.odb
+	$(call tile_layout,flow/groute.tcl,groute)
+
+$(TILE_BUILD)/11_route.odb: flow/route.tcl $(TILE_SETTINGS) $(TILE_BUILD)/10_groute.odb
+	$(call tile_layout,flow/route.tcl,route)
+	@grep 'Number of violations' $(TILE_LOGS)/route.log | tail -1
+	@! test -s $(TILE_BUILD)/reports/route_drc.rpt || { echo "detailed route left violations"; exit 1; }
+
+$(TILE_BUILD)/12_final.odb: flow/final.tcl $(TILE_SETTINGS) $(TILE_BUILD)/11_route.odb
+	$(call tile_layout,flow/final.tcl,final)
+
+$(TILE_BUILD)/12_final.gds: flow/gds.py $(TILE_BUILD)/12_final.odb
+	@echo "== tile gds"
+	@$(STREAM_RUN) -rd platform_dir=$(FLOW_HOME)/platforms/asap7 -rd def_file=$(TILE_BUILD)/12_final.def \
+	  -rd gds_file=$@ -r flow/gds.py > $(TILE_LOGS)/gds.log 2>&1 || { tail -30 $(TILE_LOGS)/gds.log; exit 1; }
+	@grep '^gds: ' $(TILE_LOGS)/gds.log
+
+tile-cts: $(TILE_BUILD)/9_cts_repair.odb
+
+tile-groute: $(TILE_BUILD)/10_groute.odb
+
+tile-route: $(TILE_BUILD)/11_route.odb
+
+tile-final: $(TILE_BUILD)/12_final.odb
+
+tile-gds: $(TILE_BUILD)/12_final.gds
+
+# Routed timing at the slow, fast and typical corner
+tile-route-report: $(TILE_BUILD)/12_final.odb
+	$(call tile_layout,flow/route_report.tcl,route_report_ss,CORNER=SS)
+	$(call tile_layout,flow/route_report.tcl,route_report_ff,CORNER=FF)
+	$(call tile_layout,flow/route_report.tcl,route_report_tt,CORNER=TT)
+
+# Hand-off views: the abstract and a timing model for each corner, each
+# corner in a session of its own
+TILE_VIEWS = $(TILE_BUILD)/views
+TILE_VIEW_FILES = $(TILE_VIEWS)/trace_tile.lef $(foreach corner,ss tt ff,$(TILE_VIEWS)/trace_tile_$(corner).lib)
+
+$(TILE_VIEWS)/trace_tile.lef: flow/abstract.tcl $(TILE_BUILD)/12_final.odb
+	$(call tile_layout,flow/abstract.tcl,abstract)
+
+$(TILE_VIEWS)/trace_tile_%.lib: flow/views.tcl $(TILE_SETTINGS) $(TILE_SDC) $(TILE_BUILD)/12_final.odb
+	$(call tile_layout,flow/views.tcl,views_$*,CORNER=$(shell echo $* | tr a-z A-Z))
+
+tile-views: $(TILE_VIEW_FILES)
+
+# Picture of the routed tile
+doc/images/trace_tile.png: $(TILE_BUILD)/12_final.odb flow/route_picture.tcl
+	@echo "== tile routed picture"
+	@$(VIEWER_RUN) flow/route_picture.tcl > $(TILE_LOGS)/route_picture.log 2>&1 < /dev/null \
+	  || { tail -30 $(TILE_LOGS)/route_picture.log; exit 1; }
+	@test -s $@
+
+tile-route-picture: doc/images/trace_tile.png
+
+# The tile from placement to GDS and its hand-off views
+tile-layout: tile-gds tile-route-report tile-views tile-route-picture
 
 # Placed timing at the slow and the fast corner
 tile-report: $(TILE_BUILD)/7_place.odb

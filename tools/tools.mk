@@ -23,3 +23,7 @@ VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -gui -exit
 
 # Simulator option that sets a parameter of the testbench top: $(call SIM_PARAM,NAME,VALUE)
 SIM_PARAM = -G $(1)=$(2)
+
+# GDS stream: KLayout runs a Python script with its variables
+STREAM ?= klayout
+STREAM_RUN = $(STREAM) -zz
