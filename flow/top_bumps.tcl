@@ -32,16 +32,43 @@ proc bump_sites {die_w die_h} {
   return $sites
 }
 
+# Give the centres of a net's vertical straps on one layer, in microns
+proc strap_centres {block net_name layer_name} {
+  set dbu [$block getDbUnitsPerMicron]
+  set centres {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ne $layer_name} {
+        continue
+      }
+      lappend centres [expr {([$shape xMin] + [$shape xMax]) / 2.0 / $dbu}]
+    }
+  }
+  lsort -real -unique $centres
+}
+
 # Write the feed points for the sign-off drop analysis
-# Each bump feeds its net's M9 strap under the pad at five points along it,
-# because M9 is thin enough that a single point would overstate the drop.
-proc write_power_sources {file die_w die_h strap_offset} {
+# Each bump feeds the M9 strap of its net under its pad at five points
+# along it, because M9 is thin enough that a single point would overstate
+# the drop. The straps are read back from the grid as built.
+proc write_power_sources {file block die_w die_h} {
   set points [dict create VDD {} VSS {}]
+  foreach net {VDD VSS} {
+    set straps($net) [strap_centres $block $net M9]
+  }
   foreach site [bump_sites $die_w $die_h] {
     lassign $site net x y
-    set strap_x [expr {$net eq "VDD" ? $x - $strap_offset : $x + $strap_offset}]
+    set nearest {}
+    foreach centre $straps($net) {
+      if {abs($centre - $x) <= $::bump_pad / 2 && ($nearest eq "" || abs($centre - $x) < abs($nearest - $x))} {
+        set nearest $centre
+      }
+    }
+    if {$nearest eq ""} {
+      error "bumps: no $net strap on M9 under the bump at $x $y"
+    }
     foreach dy {-6.0 -3.0 0.0 3.0 6.0} {
-      dict lappend points $net [format {["M9", %.3f, %.3f]} $strap_x [expr {$y + $dy}]]
+      dict lappend points $net [format {["M9", %.3f, %.3f]} $nearest [expr {$y + $dy}]]
     }
   }
   set out [open $file w]

@@ -25,13 +25,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M9 and M8 straps come in VDD and VSS pairs, one pair centred on every bump
 # column (M9) and row (M8) and three more between, so that each pad lands
 # on both straps of its pair and the current spreads at a quarter of the
-# bump pitch. A pair is two 1.6 um straps 1.6 um apart.
+# bump pitch. A pair is two 1.6 um straps 1.6 um apart, and pdngen counts
+# the offset to the centre of the pair's first strap.
 set pair_width 1.6
 set pair_pitch [expr {$bump_pitch / 4}]
-set strap_offset [expr {$pair_width}]
 proc pair_offset {first_line origin} {
-  set left [expr {$first_line - 1.5 * $::pair_width - $origin}]
-  expr {$left - floor($left / $::pair_pitch) * $::pair_pitch}
+  set first [expr {$first_line - $::pair_width - $origin}]
+  expr {$first - floor($first / $::pair_pitch) * $::pair_pitch}
 }
 set m9_offset [pair_offset [lindex [bump_lines $die_w] 0] $core_x0]
 set m8_offset [pair_offset [lindex [bump_lines $die_h] 0] $core_y0]
@@ -80,7 +80,7 @@ add_pdn_connect -grid srams -layers {M4 M5}
 pdngen
 
 # Bump feed points for the drop analysis
-write_power_sources $results/power_sources.toml $die_w $die_h $strap_offset
+write_power_sources $results/power_sources.toml $block $die_w $die_h
 stage_note "bump feed points written to $results/power_sources.toml"
 
 write_def $results/2_pdn.def
