@@ -8,12 +8,18 @@ TOP_SYNTH_SCRIPT = tools/top_synth.tcl
 TOP_LOGS = $(TOP_BUILD)/logs
 TOP_THREADS = 4
 
-# The tile's abstract and slow corner model, taken from its placed database
-# until its own layout writes signed-off views
+# The tile's abstract and slow corner model: the routed tile's own views,
+# or until they exist views taken from its placed database
 TOP_TILE_DB ?= $(BUILD)/trace_tile/7_place.odb
 TOP_TILE_VIEWS = $(TOP_BUILD)/tile
+TILE_OWN_VIEWS = $(BUILD)/trace_tile/views
+ifneq ($(wildcard $(TILE_OWN_VIEWS)/trace_tile.lef),)
+TOP_TILE_LEF ?= $(TILE_OWN_VIEWS)/trace_tile.lef
+TOP_TILE_LIB ?= $(TILE_OWN_VIEWS)/trace_tile_SS.lib
+else
 TOP_TILE_LEF ?= $(TOP_TILE_VIEWS)/trace_tile.lef
 TOP_TILE_LIB ?= $(TOP_TILE_VIEWS)/trace_tile_ss.lib
+endif
 
 TOP_ENV = TOP_RESULTS=$(TOP_BUILD) TOP_NETLIST=$(TOP_BUILD)/synth/synth.v \
   TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_TILE_LIB=$(TOP_TILE_LIB)
