@@ -173,3 +173,33 @@ Second review
        unchanged. An accepted select drops a complete route that has not been
        swapped in.
      - Bench case: select during a route, then swap
+
+Changes after the first placement
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - Scan chains that run through tiles 0 to 7 in order hop 440 um from
+       tile 3 at the east end of the north row to tile 4 at the west end of
+       the south row, and 500 um from tile 7 back to ``scan_out`` at the west
+       edge. The first placement missed the clock by 916 ps on these hops.
+     - medium
+     - The chains snake through tiles 0, 1, 2, 3, 7, 6, 5 and 4, so every hop
+       joins neighbours and the chains end at the west edge.
+     - Top placement timing; scan shift simulation through every chain
+   * - P2
+     - The core reset reached every register of the top in the same cycle as
+       it left the synchronizer, across 600 um, and the first placement missed
+       the clock by 130 ps to the far end of the spine.
+     - medium
+     - Every unit takes a registered copy of the reset, with two registers
+       along the spine. The minimum reset length of 16 cycles covers them.
+     - Top placement timing; bench reset runs

@@ -396,9 +396,17 @@ The done bit comes back the same way, and fail and the SRAM number of the run
 are stable before done rises.
 
 ``rst_n`` is asserted asynchronously and released through ``reset_sync``.
-Every register of the ``clk_core`` domain takes a synchronous reset from its
-output, and the tiles take it through two registers of the reset fanout
-along the spine.
+Every register of the ``clk_core`` domain takes a synchronous reset from a
+registered copy of its output: one register for the head's units, two along
+the spine for the step counter, the settings fanout and the swap pipeline,
+and two for the tiles.
+No path from the ``rst_n`` pin therefore reaches past the synchronizer's
+neighbours in the head.
+Only the stream ports take the synchronizer's output itself, so that
+``pkt_in_tready`` and ``pkt_out_tvalid`` fall as soon as the reset is
+asserted.
+The command port opens three cycles after the release, once every unit is
+out of reset.
 The minimum length of 16 cycles covers the synchronizer (2 cycles), the tile
 fanout (2), one clock edge at every register, the BIST start synchronizer (2)
 and the six-cycle trace pipeline, with margin.
@@ -429,7 +437,10 @@ The design has three modes.
 Each tile has eight scan chains, stitched by location after a first global
 placement, each ending in a lockup latch.
 The top has eight chains, and chain *k* runs through the top's own segment
-and then through chain *k* of tiles 0 to 7.
+and then through chain *k* of tiles 0, 1, 2, 3, 7, 6, 5 and 4.
+It runs east along the north row and back west along the south row, so that
+no hop crosses the die and the chains end at the west edge beside their
+ports.
 Clock gates pass the clock while ``scan_en`` is high, and the SRAMs are held
 disabled in shift mode.
 The scan ports stand in the RTL, with the tile's ``scan_out`` tied low, so

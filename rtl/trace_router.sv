@@ -53,7 +53,9 @@ module trace_router #(
   logic       core_rst_n;
   logic [1:0] row_reset_n;
   logic [7:0] tile_reset_n;
-  logic [1:0] port_reset_n;
+  logic       unit_reset_n;
+  logic [1:0] spine_reset_n;
+  logic [2:0] port_reset_n;
 
   reset_sync u_reset (
     .clk       (clk_core),
@@ -62,12 +64,15 @@ module trace_router #(
     .rst_n_out (core_rst_n)
   );
 
-  // Register the tile reset along the spine, and open the command port only
-  // once the release has reached the tiles
+  // Register the reset for every unit, so that no path from the rst_n pin
+  // reaches beyond the synchronizer's neighbours. The stream ports alone take
+  // the synchronizer's output, so that their handshakes drop at once.
   always_ff @(posedge clk_core) begin
+    unit_reset_n <= core_rst_n;
+    spine_reset_n <= {spine_reset_n[0], core_rst_n};
     row_reset_n <= {2{core_rst_n}};
     tile_reset_n <= {{4{row_reset_n[1]}}, {4{row_reset_n[0]}}};
-    port_reset_n <= {port_reset_n[0], core_rst_n};
+    port_reset_n <= {port_reset_n[1:0], core_rst_n};
   end
 
   // Step counter
@@ -75,7 +80,7 @@ module trace_router #(
 
   step_counter u_step (
     .clk_core   (clk_core),
-    .rst_n      (core_rst_n),
+    .rst_n      (spine_reset_n[1]),
     .step       (step),
     .trace_step (trace_step)
   );
@@ -107,7 +112,7 @@ module trace_router #(
   pkt_rx u_rx (
     .clk_core      (clk_core),
     .rst_n         (core_rst_n),
-    .port_enable   (port_reset_n[1]),
+    .port_enable   (port_reset_n[2]),
     .pkt_in_tdata  (pkt_in_tdata),
     .pkt_in_tvalid (pkt_in_tvalid),
     .pkt_in_tlast  (pkt_in_tlast),
@@ -205,7 +210,7 @@ module trace_router #(
     .SWAP_DEPTH (SPINE_DEPTH)
   ) u_ctrl (
     .clk_core            (clk_core),
-    .rst_n               (core_rst_n),
+    .rst_n               (unit_reset_n),
     .cmd_valid           (cmd_valid),
     .cmd_kind            (cmd_kind),
     .cmd_set             (cmd_set),
@@ -254,7 +259,7 @@ module trace_router #(
     .ENGINES (ENGINES)
   ) u_store (
     .clk_core      (clk_core),
-    .rst_n         (core_rst_n),
+    .rst_n         (unit_reset_n),
     .scan_en       (scan_en),
     .beat_valid    (beat_valid),
     .beat_ready    (beat_ready),
@@ -286,7 +291,7 @@ module trace_router #(
       .TILE_COUNT (tile_count(e))
     ) u_engine (
       .clk_core       (clk_core),
-      .rst_n          (core_rst_n),
+      .rst_n          (unit_reset_n),
       .scan_en        (scan_en),
       .check_start    (check_start),
       .route_start    (route_start),
@@ -346,7 +351,7 @@ module trace_router #(
     .ENGINES (ENGINES)
   ) u_mbist (
     .clk_core          (clk_core),
-    .rst_n             (core_rst_n),
+    .rst_n             (unit_reset_n),
     .mbist_start       (mbist_start),
     .mbist_select      (mbist_select),
     .mbist_done        (mbist_done),
@@ -375,7 +380,7 @@ module trace_router #(
     .DEPTH (SPINE_DEPTH)
   ) u_cfg (
     .clk_core            (clk_core),
-    .rst_n               (core_rst_n),
+    .rst_n               (spine_reset_n[1]),
     .n_valid             (n_valid),
     .n_tile              (n_tile),
     .n_addr              (n_addr),
@@ -394,12 +399,13 @@ module trace_router #(
     .DEPTH (SPINE_DEPTH)
   ) u_swap (
     .clk_core  (clk_core),
-    .rst_n     (core_rst_n),
+    .rst_n     (spine_reset_n[1]),
     .swap_in   (swap_out),
     .tile_swap (tile_swap)
   );
 
-  // Tiles, with scan chain k running through chain k of tiles 0 to 7
+  // Tiles, with scan chain k running east along the north row and back west
+  // along the south row: tiles 0, 1, 2, 3, 7, 6, 5, 4
   logic [511:0]    tile_lanes;
   logic [8:0][7:0] scan_link;
 
@@ -477,8 +483,8 @@ module trace_router #(
     .cfg_swap   (tile_swap[4]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (scan_link[4]),
-    .scan_out   (scan_link[5])
+    .scan_in    (scan_link[7]),
+    .scan_out   (scan_link[8])
   );
 
   trace_tile u_tile_5 (
@@ -492,8 +498,8 @@ module trace_router #(
     .cfg_swap   (tile_swap[5]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (scan_link[5]),
-    .scan_out   (scan_link[6])
+    .scan_in    (scan_link[6]),
+    .scan_out   (scan_link[7])
   );
 
   trace_tile u_tile_6 (
@@ -507,8 +513,8 @@ module trace_router #(
     .cfg_swap   (tile_swap[6]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (scan_link[6]),
-    .scan_out   (scan_link[7])
+    .scan_in    (scan_link[5]),
+    .scan_out   (scan_link[6])
   );
 
   trace_tile u_tile_7 (
@@ -522,8 +528,8 @@ module trace_router #(
     .cfg_swap   (tile_swap[7]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (scan_link[7]),
-    .scan_out   (scan_link[8])
+    .scan_in    (scan_link[4]),
+    .scan_out   (scan_link[5])
   );
 
   // Trace output pipeline
