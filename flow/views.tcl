@@ -27,6 +27,6 @@ read_sdc $view_sdc
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_clock_latency
 
-set model $views_dir/trace_tile_[string tolower $corner].lib
-write_timing_model -library_name trace_tile_[string tolower $corner] -cell_name $design $model
+set model $views_dir/trace_tile_$corner.lib
+write_timing_model -library_name trace_tile_$corner -cell_name $design $model
 puts "views: $corner timing model in $model"
