@@ -95,7 +95,7 @@ $(TILE_BUILD)/11_route.odb: flow/route.tcl $(TILE_SETTINGS) $(TILE_BUILD)/10_gro
 $(TILE_BUILD)/12_final.odb: flow/final.tcl $(TILE_SETTINGS) $(TILE_BUILD)/11_route.odb
 	$(call tile_layout,flow/final.tcl,final)
 
-$(TILE_BUILD)/12_final.gds: flow/gds.py $(TILE_BUILD)/12_final.odb
+$(TILE_BUILD)/final.gds: flow/gds.py $(TILE_BUILD)/12_final.odb
 	@echo "== tile gds"
 	@$(STREAM_RUN) -rd platform_dir=$(FLOW_HOME)/platforms/asap7 -rd def_file=$(TILE_BUILD)/12_final.def \
 	  -rd gds_file=$@ -r flow/gds.py > $(TILE_LOGS)/gds.log 2>&1 || { tail -30 $(TILE_LOGS)/gds.log; exit 1; }
@@ -109,7 +109,7 @@ tile-route: $(TILE_BUILD)/11_route.odb
 
 tile-final: $(TILE_BUILD)/12_final.odb
 
-tile-gds: $(TILE_BUILD)/12_final.gds
+tile-gds: $(TILE_BUILD)/final.gds
 
 # Routed timing at the slow, fast and typical corner
 tile-route-report: $(TILE_BUILD)/12_final.odb
@@ -120,13 +120,13 @@ tile-route-report: $(TILE_BUILD)/12_final.odb
 # Hand-off views: the abstract and a timing model for each corner, each
 # corner in a session of its own
 TILE_VIEWS = $(TILE_BUILD)/views
-TILE_VIEW_FILES = $(TILE_VIEWS)/trace_tile.lef $(foreach corner,ss tt ff,$(TILE_VIEWS)/trace_tile_$(corner).lib)
+TILE_VIEW_FILES = $(TILE_VIEWS)/trace_tile.lef $(foreach corner,SS TT FF,$(TILE_VIEWS)/trace_tile_$(corner).lib)
 
 $(TILE_VIEWS)/trace_tile.lef: flow/abstract.tcl $(TILE_BUILD)/12_final.odb
 	$(call tile_layout,flow/abstract.tcl,abstract)
 
 $(TILE_VIEWS)/trace_tile_%.lib: flow/views.tcl $(TILE_SETTINGS) $(TILE_SDC) $(TILE_BUILD)/12_final.odb
-	$(call tile_layout,flow/views.tcl,views_$*,CORNER=$(shell echo $* | tr a-z A-Z))
+	$(call tile_layout,flow/views.tcl,views_$*,CORNER=$*)
 
 tile-views: $(TILE_VIEW_FILES)
 
