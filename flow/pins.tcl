@@ -50,16 +50,16 @@ set north_end [expr {$width - $keepout_size - $edge_gap}]
 place_side [bus proc_data 256] $edge_gap $north_end north
 
 # Place the inner edge
-# The clock and the reset sit in the middle. The lanes and the chain
-# inputs fill the west half, the settings and the chain outputs the east
-# half, so that chain k enters at the west end and leaves at the east end
-# of every tile, as the hops along the spine run.
+# The clock and the reset sit in the middle. The chain inputs and outputs
+# and the lanes fill the west half, the settings the east half. Chain k
+# enters and leaves at the west end of every tile, so that each hop spans
+# one tile column, whichever way the chains run along a row.
 set middle [expr {$width / 2}]
 set pin_gap [expr {2 * $pin_pitch}]
 place_side {clk_core rst_n} [expr {$middle - $pin_pitch / 2}] [expr {$middle + $pin_pitch / 2}] south
-set west_ports [concat [bus scan_in 8] [bus trace_lane 64]]
+set west_ports [concat [bus scan_in 8] [bus scan_out 8] [bus trace_lane 64]]
 place_side $west_ports $edge_gap [expr {$middle - $pin_gap}] south
-set east_ports [concat {cfg_swap cfg_valid} [bus cfg_addr 5] [bus cfg_data 64] {scan_en test_mode} [bus scan_out 8]]
+set east_ports [concat {cfg_swap cfg_valid} [bus cfg_addr 5] [bus cfg_data 64] {scan_en test_mode}]
 place_side $east_ports [expr {$middle + $pin_gap}] [expr {$width - $edge_gap}] south
 puts "pins: [llength [$block getBTerms]] ports placed"
 

@@ -30,9 +30,10 @@ proc net_of {block iterm_or_bterm name} {
 }
 
 # Cut the tile into bands of equal flop counts, south to north
-# Every chain enters at the west end of the inner edge and leaves at the
-# east end, so each band is walked from west to east in columns about as
-# wide as the band is high, up and down in turn.
+# Every chain enters and leaves at the west end of the inner edge, so each
+# band is walked east along its lower half and back west along its upper
+# half, in columns about as wide as the half band is high, up and down in
+# turn.
 set by_height [lsort -integer -index 2 $flops]
 set band_size [expr {int(ceil(double($flop_count) / $scan_chains))}]
 set clock_net [$block findNet clk_core]
@@ -43,15 +44,29 @@ set column_width [expr {([$core yMax] - [$core yMin]) / $scan_chains}]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set band [lrange $by_height [expr {$chain * $band_size}] [expr {($chain + 1) * $band_size - 1}]]
 
-  # Order the band's flops as a column walk
-  set keyed {}
-  foreach flop $band {
-    lassign $flop inst x y
-    set column [expr {($x - [$core xMin]) / $column_width}]
-    set height_key [expr {$column % 2 ? -$y : $y}]
-    lappend keyed [list $column $height_key $inst]
+  # Order the band's flops as a column walk out and back
+  set half_size [expr {[llength $band] / 2}]
+  set half_width [expr {$column_width / 2}]
+  set order {}
+  foreach half {0 1} {
+    if {$half == 0} {
+      set part [lrange $band 0 [expr {$half_size - 1}]]
+    } else {
+      set part [lrange $band $half_size end]
+    }
+    set keyed {}
+    foreach flop $part {
+      lassign $flop inst x y
+      set column [expr {($x - [$core xMin]) / $half_width}]
+      set height_key [expr {$column % 2 ? -$y : $y}]
+      if {$half == 1} {
+        set column [expr {-$column}]
+        set height_key [expr {-$height_key}]
+      }
+      lappend keyed [list $column $height_key $inst]
+    }
+    lappend order {*}[lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
   }
-  set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
 
   # Chain the flops from the chain's input port
   # SDFH has only QN, so every hop inverts; the test patterns allow for it.
