@@ -192,8 +192,9 @@ Changes after the first placement
        the south row, and 500 um from tile 7 back to ``scan_out`` at the west
        edge. The first placement missed the clock by 916 ps on these hops.
      - medium
-     - The chains snake through tiles 0, 1, 2, 3, 7, 6, 5 and 4, so every hop
-       joins neighbours and the chains end at the west edge.
+     - The chains snake through tiles 0, 1, 2, 3, 7, 6, 5 and 4, every tile
+       chain enters and leaves at the west end of the tile's inner edge, and
+       the top's segment ends each chain beside ``scan_out``.
      - Top placement timing; scan shift simulation through every chain
    * - P2
      - The core reset reached every register of the top in the same cycle as

@@ -436,11 +436,13 @@ The design has three modes.
 
 Each tile has eight scan chains, stitched by location after a first global
 placement, each ending in a lockup latch.
-The top has eight chains, and chain *k* runs through the top's own segment
-and then through chain *k* of tiles 0, 1, 2, 3, 7, 6, 5 and 4.
-It runs east along the north row and back west along the south row, so that
-no hop crosses the die and the chains end at the west edge beside their
-ports.
+The top has eight chains.
+Chain *k* runs from ``scan_in``\ [*k*] through chain *k* of tiles 0, 1, 2, 3,
+7, 6, 5 and 4, east along the north row and back west along the south row,
+then through the top's own segment to ``scan_out``\ [*k*].
+Every tile chain enters and leaves at the west end of the tile's inner edge,
+so each hop spans one tile column, and the top's segment ends each chain in a
+rising-edge flop beside the port.
 Clock gates pass the clock while ``scan_en`` is high, and the SRAMs are held
 disabled in shift mode.
 The scan ports stand in the RTL, with the tile's ``scan_out`` tied low, so
