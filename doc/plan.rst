@@ -547,3 +547,33 @@ by name.
      - 26,000
      - 8,240
      - 3,079 (1,280 shadow, 1,280 active, 519 rank and settings input)
+   * - ``trace_router`` (own logic, ``ENGINES`` = 2)
+     - 15,000
+     - 31,283
+     - 8,594
+
+The top's count includes about 7,200 inverters that restore the true output
+of the kit's flip-flops, which have only an inverted output.
+Each route engine costs about 7,400 cells at the top (21,775 cells with one
+engine), so three engines would take the top to about 36,500 cells.
+
+``ENGINES`` stays at 2.
+That gives the six SRAMs of the specification (two store SRAMs and two table
+SRAMs for each engine), and no engine count brings the cell total near the
+specification's estimate of about 223,000: two engines give about 110,000
+placed cells (eight tiles of about 9,550 with taps, and the top), four would
+add about 15,000 and four SRAMs.
+The estimates are therefore corrected to the measured sizes, with no logic
+added or removed to reach a figure.
+
+.. list-table:: Corrected planned sizes
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+   * - ``trace_tile``
+     - 8,300 synthesized, about 9,600 placed with scan, repair and taps
+   * - ``trace_router`` own logic
+     - 31,000 synthesized
+   * - whole router
+     - about 110,000 placed, six SRAMs
