@@ -21,12 +21,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # tile's supply pins, which the top's M7 straps land on. The keep-out's
 # obstructions cut every strap short of the sensor corner.
 define_pdn_grid -name core -voltage_domains CORE -pins $pin_strap_layer
-add_pdn_stripe -grid core -layer $rail_layer -width $rail_width -followpins
+foreach rail_layer $rail_layers {
+  add_pdn_stripe -grid core -layer $rail_layer -width $rail_width -followpins
+}
 add_pdn_stripe -grid core -layer $feed_layer -width $feed_width -spacing $feed_spacing \
   -pitch $feed_pitch -offset $feed_offset
 add_pdn_stripe -grid core -layer $pin_strap_layer -width $pin_strap_width -spacing $pin_strap_spacing \
   -pitch $pin_strap_pitch -offset $pin_strap_offset
-add_pdn_connect -grid core -layers [list $rail_layer $feed_layer]
+add_pdn_connect -grid core -layers $rail_layers
+add_pdn_connect -grid core -layers [list [lindex $rail_layers end] $feed_layer]
 add_pdn_connect -grid core -layers [list $feed_layer $pin_strap_layer]
 pdngen
 
