@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] top_read.tcl]
 
-read_def $results/2_pdn.def
+read_def $results/2_scan.def
 read_sdc constraints/trace_router.sdc
 source $platform/setRC.tcl
 
@@ -76,9 +76,18 @@ global_placement -timing_driven -density 0.65
 write_def $results/3_1_global_place.def
 stage_note "global placement written to $results/3_1_global_place.def"
 
+# Scan chains
+# Stitch the top's segment, which ends each chain after the tiles, by the
+# flops' first places, then place the stitched netlist again.
+source [file join [file dirname [info script]] top_scan_stitch.tcl]
+global_placement -timing_driven -incremental -density 0.65
+
 # Port buffers and electrical repair
+# The fanout limit holds for layout only, so that scan_en and the reset
+# copies get buffer trees.
 estimate_parasitics -placement
 buffer_ports
+set_max_fanout 24 [current_design]
 repair_design
 write_def $results/3_2_repair.def
 stage_note "repair written to $results/3_2_repair.def"
