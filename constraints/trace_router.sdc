@@ -136,6 +136,14 @@ set_output_delay {*}$core -max $scan_io [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 set_input_delay {*}$core -max $core_share [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+if {$mode eq "flow"} {
+  # Give scan_en ten core periods in layout. It changes only while the
+  # clock runs at the 10 ns shift period, since no test launches from the
+  # last shift at speed, and at the core period its fanout to every scan
+  # flop would be repaired into long buffer chains.
+  set_multicycle_path -setup 10 -from [get_ports scan_en]
+  set_multicycle_path -hold 9 -from [get_ports scan_en]
+}
 
 # Test access port
 # tdo is launched on the falling edge of tck and sampled outside on the
