@@ -13,14 +13,18 @@ read_lef $platform/lef/fakeram7_256x256.lef
 read_lef $platform/lef/fakeram7_256x32.lef
 read_lef $::env(TOP_TILE_LEF)
 
-# Slow corner timing views
+# Timing views of one corner, the slow one unless TOP_CORNER names another
 # The tile gets its view once its own layout has written one. Until then it
 # is a box without arcs, and paths into and out of it are not timed.
+set corner SS
+if {[info exists ::env(TOP_CORNER)]} {
+  set corner $::env(TOP_CORNER)
+}
 set lib_dir $platform/lib/NLDM
 foreach vt {RVT LVT} {
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]
   }
 }
 read_liberty $lib_dir/fakeram7_256x256.lib
