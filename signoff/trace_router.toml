@@ -15,11 +15,16 @@ model = ["tb/models/fakeram7_256x256.v"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
 
+# The tile's abstract and models: the routed tile's own views, or those
+# that the top's flow takes from the placed tile (-D tile_views=...)
+[vars]
+tile_views = "build/trace_tile/views"
+
 [[macro]]
 name = "trace_tile"
-lef = "build/trace_tile/views/trace_tile.lef"
+lef = "$tile_views/trace_tile.lef"
 gds = "build/trace_tile/final.gds"
-lib = { slow = "build/trace_tile/views/trace_tile_SS.lib", typical = "build/trace_tile/views/trace_tile_TT.lib", fast = "build/trace_tile/views/trace_tile_FF.lib" }
+lib = { slow = "$tile_views/trace_tile_SS.lib", typical = "$tile_views/trace_tile_TT.lib", fast = "$tile_views/trace_tile_FF.lib" }
 
 [[mode]]
 name = "func"
@@ -37,4 +42,4 @@ sdc = ["constraints/trace_router.sdc"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, chains and lockup latches are added in layout"
+reason = "scan flops and the top's segment that ends each chain are added in layout, after the tiles' chains"
