@@ -8,24 +8,26 @@ TOP_SYNTH_SCRIPT = tools/top_synth.tcl
 TOP_LOGS = $(TOP_BUILD)/logs
 TOP_THREADS = 4
 
-# The tile's abstract and slow corner model: the routed tile's own views,
-# or until they exist views taken from its placed database
+# The tile's abstract and corner models: the routed tile's own views, or
+# until they exist views taken from its placed database
 TOP_TILE_DB ?= $(BUILD)/trace_tile/7_place.odb
 TOP_TILE_VIEWS = $(TOP_BUILD)/tile
-TILE_OWN_VIEWS = $(BUILD)/trace_tile/views
+TILE_OWN_VIEWS ?= $(BUILD)/trace_tile/views
 ifneq ($(wildcard $(TILE_OWN_VIEWS)/trace_tile.lef),)
-TOP_TILE_LEF ?= $(TILE_OWN_VIEWS)/trace_tile.lef
-TOP_TILE_LIB ?= $(TILE_OWN_VIEWS)/trace_tile_SS.lib
+TOP_TILE_VIEW_DIR ?= $(TILE_OWN_VIEWS)
 else
-TOP_TILE_LEF ?= $(TOP_TILE_VIEWS)/trace_tile.lef
-TOP_TILE_LIB ?= $(TOP_TILE_VIEWS)/trace_tile_ss.lib
+TOP_TILE_VIEW_DIR ?= $(TOP_TILE_VIEWS)
 endif
+TOP_TILE_LEF = $(TOP_TILE_VIEW_DIR)/trace_tile.lef
+TOP_TILE_LIB = $(TOP_TILE_VIEW_DIR)/trace_tile_SS.lib
+TOP_CORNERS = SS TT FF
 
 TOP_ENV = TOP_RESULTS=$(TOP_BUILD) TOP_NETLIST=$(TOP_BUILD)/synth/synth.v \
   TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_TILE_LIB=$(TOP_TILE_LIB)
 TOP_LAYOUT_SCRIPTS = flow/top_read.tcl $(TOP_SDC)
 
-.PHONY: top-synth top-tile-views top-floorplan top-place top-picture top-flow
+.PHONY: top-synth top-tile-views top-floorplan top-place top-picture top-flow top-report top-scan-check \
+  top-scan-check-test top-early
 
 # Run one layout step, keep its log and show its own lines
 # $(1) script, $(2) log name
@@ -47,16 +49,19 @@ $(TOP_BUILD)/synth/synth.v: $(TOP_RTL) $(TOP_SDC) $(TOP_SYNTH_SCRIPT)
 
 top-synth: $(TOP_BUILD)/synth/synth.v
 
-# Tile views
-$(TOP_TILE_VIEWS)/trace_tile.lef $(TOP_TILE_VIEWS)/trace_tile_ss.lib &: $(TOP_TILE_DB) flow/top_tile_views.tcl
+# Tile views, one corner a session
+$(addprefix $(TOP_TILE_VIEWS)/,trace_tile.lef $(foreach corner,$(TOP_CORNERS),trace_tile_$(corner).lib)) &: \
+  $(TOP_TILE_DB) flow/top_tile_views.tcl
 	@echo "== top tile views"
 	@mkdir -p $(TOP_LOGS) $(TOP_TILE_VIEWS)
 	@cp $(TOP_TILE_DB) $(TOP_TILE_VIEWS)/source.odb
-	@TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) TOP_TILE_DB=$(TOP_TILE_VIEWS)/source.odb \
-	  $(PNR) -threads $(TOP_THREADS) -exit flow/top_tile_views.tcl > $(TOP_LOGS)/tile_views.log 2>&1 \
-	  || { tail -30 $(TOP_LOGS)/tile_views.log; exit 1; }
+	@for corner in $(TOP_CORNERS); do \
+	  TOP_CORNER=$$corner TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) TOP_TILE_DB=$(TOP_TILE_VIEWS)/source.odb \
+	    $(PNR) -threads $(TOP_THREADS) -exit flow/top_tile_views.tcl > $(TOP_LOGS)/tile_views_$$corner.log 2>&1 \
+	    || { tail -30 $(TOP_LOGS)/tile_views_$$corner.log; exit 1; }; \
+	done
 
-top-tile-views: $(TOP_TILE_LEF) $(TOP_TILE_LIB)
+top-tile-views: $(TOP_TILE_LEF) $(foreach corner,$(TOP_CORNERS),$(TOP_TILE_VIEW_DIR)/trace_tile_$(corner).lib)
 
 # Floorplan, pins, taps and power grid
 $(TOP_BUILD)/1_floorplan.def: flow/top_floorplan.tcl $(TOP_LAYOUT_SCRIPTS) $(TOP_BUILD)/synth/synth.v $(TOP_TILE_LEF)
@@ -67,8 +72,13 @@ $(TOP_BUILD)/2_pdn.def: flow/top_pdn.tcl flow/top_bumps.tcl $(TOP_LAYOUT_SCRIPTS
 
 top-floorplan: $(TOP_BUILD)/2_pdn.def
 
-# Global placement, repair and detailed placement
-$(TOP_BUILD)/3_3_detailed_place.def: flow/top_place.tcl $(TOP_LAYOUT_SCRIPTS) $(TOP_BUILD)/2_pdn.def $(TOP_TILE_LIB)
+# Scan flops in place of the top's own flops
+$(TOP_BUILD)/2_scan.def: flow/top_scan_swap.tcl $(TOP_LAYOUT_SCRIPTS) $(TOP_BUILD)/2_pdn.def
+	$(call top_layout,flow/top_scan_swap.tcl,scan_swap)
+
+# Global placement, scan stitching, repair and detailed placement
+$(TOP_BUILD)/3_3_detailed_place.def: flow/top_place.tcl flow/top_scan_stitch.tcl $(TOP_LAYOUT_SCRIPTS) \
+  $(TOP_BUILD)/2_scan.def $(TOP_TILE_LIB)
 	$(call top_layout,flow/top_place.tcl,place)
 
 top-place: $(TOP_BUILD)/3_3_detailed_place.def
@@ -84,4 +94,40 @@ doc/images/trace_router_placed.png: $(TOP_BUILD)/3_3_detailed_place.def flow/top
 
 top-picture: doc/images/trace_router_placed.png
 
-top-flow: top-place top-picture
+# Placed timing in every mode at the slow and the fast corner
+# The layout's own view (flow) reads the constraints without a mode.
+TOP_MODES = flow func shift mbist
+TOP_REPORT_CORNERS = SS FF
+
+top-report: $(TOP_BUILD)/3_3_detailed_place.def flow/top_report.tcl
+	@mkdir -p $(TOP_LOGS)
+	@for corner in $(TOP_REPORT_CORNERS); do for mode in $(TOP_MODES); do \
+	  log=$(TOP_LOGS)/report_$${mode}_$$corner.log; \
+	  if [ $$mode = flow ]; then unset SIGNOFF_MODE; else export SIGNOFF_MODE=$$mode; fi; \
+	  $(TOP_ENV) TOP_TILE_LIB=$(TOP_TILE_VIEW_DIR)/trace_tile_$$corner.lib TOP_CORNER=$$corner \
+	    $(PNR) -threads $(TOP_THREADS) -exit flow/top_report.tcl > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
+	  grep 'timing: .* wns' $$log; \
+	  ! grep -h 'STA-0366\|not found' $$log || { echo "a constraint matches nothing"; exit 1; }; \
+	done; done
+
+# Scan chains of the placed top, and the check itself on a planted fault
+top-scan-check: $(TOP_BUILD)/3_3_detailed_place.def scripts/check_top_scan.tcl
+	@echo "== top scan chains"
+	@TOP_TILE_LEF=$(TOP_TILE_LEF) $(PNR) -exit scripts/check_top_scan.tcl > $(TOP_LOGS)/check_scan.log 2>&1 \
+	  || { grep 'check_top_scan' $(TOP_LOGS)/check_scan.log; exit 1; }
+	@grep 'check_top_scan' $(TOP_LOGS)/check_scan.log
+
+top-scan-check-test: $(TOP_BUILD)/3_3_detailed_place.def scripts/check_top_scan.tcl
+	@echo "== top scan check on a planted fault"
+	@if TOP_SCAN_FAULT=1 TOP_TILE_LEF=$(TOP_TILE_LEF) $(PNR) -exit scripts/check_top_scan.tcl \
+	  > $(TOP_LOGS)/check_scan_fault.log 2>&1; then echo "check_top_scan passed a broken chain"; exit 1; fi
+	@grep 'FAIL' $(TOP_LOGS)/check_scan_fault.log
+
+# Constraints and taps of the placed top at every mode and corner, with the
+# tile views that the top was placed with
+top-early: $(TOP_BUILD)/3_3_detailed_place.def
+	@echo "== top early sign-off"
+	signoff run signoff/trace_router.toml -j $(TOP_THREADS) --early $(TOP_BUILD)/3_3_detailed_place.def \
+	  -D tile_views=$(TOP_TILE_VIEW_DIR)
+
+top-flow: top-place top-report top-scan-check top-scan-check-test top-picture
