@@ -89,6 +89,12 @@ Top ports
      - ``clk_core``
      - scan chains
 
+``scan_en`` and ``test_mode`` are static in functional operation.
+In scan test, ``scan_en`` may change only at the shift rate: it must settle
+at least 10 ns before the ``clk_core`` edge that first uses it, so its tree
+is timed against the shift period and no at-speed capture follows the last
+shift edge.
+
 Both streams follow AXI4-Stream: a beat moves on a rising edge of
 ``clk_core`` at which ``tvalid`` and ``tready`` are both high.
 
