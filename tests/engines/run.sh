@@ -27,7 +27,8 @@ for engines in ${ENGINES_LIST:-1 3 4}; do
         # shellcheck disable=SC2086
         "$folder/obj/engines_tb" $run +period_ns=0.943 > "$log" 2>&1
         grep "FIGURE swap_cycles" "$log"
-        if [ "$(tail -n 1 "$log")" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" "$log"; then
+        # The simulator adds its own report lines, which start with "- "
+        if [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" "$log"; then
             echo "ENGINES=$engines $name: pass"
         else
             echo "ENGINES=$engines $name: FAIL, see $log"
