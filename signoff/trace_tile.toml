@@ -1,11 +1,27 @@
 include = "signoff/trace_tile.limits.toml"
 design = "designs/trace_tile.json"
 
-# Through placement for now; the routed database and GDS follow
+# Routed, filled tile
 [files]
 synth = "build/trace_tile/synth/synth.v"
-def = "build/trace_tile/7_place.def"
+def = "build/trace_tile/12_final.def"
 gds = "build/trace_tile/final.gds"
+
+# SRAM models for the top's bench, which tests the tile
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+# The tile is tested where it stands, by the top's bench, so its power is
+# that of tile 0 in the top's workload run. The grid is fed over its M6
+# supply pins, where the top's M7 straps land.
+[power]
+workload = "test=workload"
+mode = "func"
 
 [[mode]]
 name = "func"
