@@ -21,7 +21,7 @@ for engines in ${ENGINES_LIST:-1 3 4}; do
         status=1
         continue
     fi
-    for run in "+test=sets +seed=21" "+test=workload +seed=22" "+test=bist +seed=23" "+test=store +seed=24"; do
+    for run in "+test=sets +seed=21" "+test=workload +seed=22" "+test=bist +seed=23 +all_srams" "+test=bist_fault +seed=25 +sram_fault=3" "+test=store +seed=24"; do
         name=$(echo "$run" | tr -d '+' | tr ' ' ',')
         log=$folder/$name.log
         # shellcheck disable=SC2086
