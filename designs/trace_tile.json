@@ -44,7 +44,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=sets +seed=2",
+      "+test=commands +seed=3",
+      "+test=store +seed=4",
+      "+test=bist +seed=5 +tck_phase_ps=7300",
+      "+test=bist_fault +seed=6 +sram_fault=3 +tck_phase_ps=23900",
+      "+test=resets +seed=7 +tck_phase_ps=31100",
+      "+test=crossings +seed=8 +tck_phase_ps=13700",
+      "+test=random_start +seed=9 +tck_phase_ps=2900",
+      "+test=traffic +seed=10 +sram_idle_x"
     ],
     "instance": "dut.u_tile_0"
   },

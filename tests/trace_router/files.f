@@ -1,6 +1,6 @@
 tb/models/ICGx1_ASAP7_75t_R.v
-tb/fault/fakeram7_256x32.v
-tb/fault/fakeram7_256x256.v
+tb/models/fakeram7_256x32.v
+tb/models/fakeram7_256x256.v
 rtl/cfg_fanout.sv
 rtl/clock_gate.sv
 rtl/engine_start_encoder.sv
