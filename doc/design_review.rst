@@ -29,9 +29,10 @@ First review
        set switches gives the next start before the loop closes, and a
        one-word queue per SRAM drains pending words. Budget from the worst
        case, about 2,100 cycles a tile.
-     - Engine unit test (identity, block-shifted, reversed, random sets;
-       steps and cycles asserted); bench run ``test=workload`` (figures
-       ``swap_cycles`` and ``table_cycles``); own regressions at
+     - Engine unit test ``route_engine_tb`` (identity, block-shifted,
+       reversed, random sets; steps and cycles asserted); bench runs
+       ``workload`` and ``sets`` (figures ``swap_cycles``, ``table_steps``
+       and ``table_cycles``); ``tests/engines`` and ``make test-rules`` at
        ``ENGINES`` = 1, 3 and 4
    * - R2
      - Level-0 forward words hold two entries and the SRAM has no write mask.
@@ -40,9 +41,9 @@ First review
      - medium
      - The forward SRAM first holds a scratch lane map, then an in-order pass
        writes whole words. The load takes about 260 cycles.
-     - Engine unit test: both level-0 tables against the model for the cases
-       lane *k* to input *k* xor 1, lane 0 to input 7, identity and random,
-       with the load's cycle count asserted
+     - ``route_engine_tb``: both level-0 tables against the model for the
+       cases lane *k* to input *k* xor 1, lane 0 to input 7, identity and
+       random, with the load's cycle count asserted
    * - R3
      - Level 6 sets stages 6, 7 and 8 (384 bits) in a 256-bit buffer, and a
        free restart lets level 1 write a bit of stage 13 one cycle after level
@@ -50,8 +51,9 @@ First review
      - medium
      - A 384-bit collect buffer is copied to a send register at each level
        end. A tile takes 30 words.
-     - Engine unit test: every settings word (tile, address, data) against
-       the model; bench: after every swap every lane shows its selected input
+     - ``route_engine_tb``: every settings word (tile, address, data)
+       against the model; every bench run checks that after every swap every
+       lane shows its selected input
    * - R4
      - At ``ENGINES`` = 4 two engines serve the north row and can drive its
        settings bus in the same cycle, so words are lost. At 3 the shares
@@ -60,8 +62,9 @@ First review
      - A round-robin arbiter on each row bus holds words until granted, and
        the words delivered are counted before a swap. The share of every
        engine count is stated in the plan.
-     - Own regressions at ``ENGINES`` = 3 and 4 checking every lane;
-       assertion of one driver a cycle on each row bus
+     - ``tests/engines`` (runs ``sets``, ``workload``, ``store``, ``bist``)
+       and ``make test-rules`` at ``ENGINES`` = 3 and 4, checking every lane
+       after each swap
    * - R5
      - Set 7 repeats an index only in tile 2. Engines that route as they check
        would write six tiles, and the swap would put set 7 on six tiles and
@@ -70,9 +73,9 @@ First review
      - Every tile is checked before any routing. A swap is taken only after a
        complete, accepted route, otherwise it gets an error reply and no swap
        pulse.
-     - Bench cases with a repeat only in tile 2 and only in tile 7, select and
-       swap back to back; assertion that a swap pulse follows only a
-       complete, accepted route
+     - Bench run ``commands``: repeats only in tile 2 and only in tile 7,
+       select and swap back to back, the swap rejected and the lanes kept on
+       the old set
    * - R6
      - A packet write completes a store word in the cycle in which an engine
        reads the same SRAM, so one access is lost. A rewrite of the set being
@@ -81,9 +84,8 @@ First review
      - A fixed-priority arbiter on each store SRAM serves engine reads first
        and holds packet writes under back-pressure. A write to the set being
        checked or routed gets ERR_SET_BUSY.
-     - Bench case writing the routed set and another set of the same SRAM at
-       many offsets during a route; assertion of one requester a cycle on each
-       store SRAM
+     - Bench run ``store``: writes to the routed set and to every other set
+       at many offsets of a route, each set checked afterwards
    * - R7
      - BIST started in mid-route overwrites the tables, so the engine loops on
        all-zero entries and the command stream blocks. A core reset alone with
@@ -92,8 +94,8 @@ First review
      - BIST starts only on a rising start bit and only when the router grants
        the SRAMs while idle. Commands that need the SRAMs get BUSY during
        BIST, and all sets are unwritten afterwards.
-     - Bench cases starting BIST at a random cycle of a route, and resetting
-       the core alone with start held high; the bench watchdog requires every
+     - Bench runs ``bist`` (BIST requested in a route) and ``bist_fault``
+       (core reset with start held high); the bench watchdog requires every
        reply within twice the route time
    * - R8
      - BIST select, done and fail crossed through separate synchronizers, so
@@ -102,8 +104,9 @@ First review
      - medium
      - Select is qualified by the synchronized start, and fail is stable
        before done rises.
-     - BIST unit test and bench runs at several phases between ``tck`` and
-       ``clk_core``; the sign-off crossings check with the qualified scheme
+     - ``mbist_tb`` phase sweeps and bench runs ``bist``, ``bist_fault``,
+       ``resets`` and ``crossings`` at four phases between ``tck`` and
+       ``clk_core``; the sign-off crossings check is not run yet
    * - R9
      - Sizing the tile for 50% at first synthesis gives about 58% with scan
        flops and 65 to 75% with hold buffers and the clock tree.
@@ -141,7 +144,8 @@ Second review
      - high
      - After a core reset the BIST controller ignores start until it has seen
        it low.
-     - BIST unit test and bench case: core reset alone with start held high
+     - ``mbist_tb`` and bench run ``bist_fault``: core reset alone with start
+       held high
    * - S2
      - Port budgets that count from the clock port leave out the clock
        insertion delay, which breaks hold on the 2,048 processor inputs.
@@ -156,7 +160,7 @@ Second review
      - high
      - BIST is granted only when no set write is open and no store write is
        pending, and new set writes get BUSY from the grant on.
-     - Bench case: set write paused half-way when BIST is requested
+     - Bench run ``bist``: set write paused across a BIST request
    * - S4
      - A TAP reset during BIST clears start, but the run goes on, and a new
        start for another SRAM can then report the first SRAM's result.
@@ -164,15 +168,15 @@ Second review
      - A synchronized low start aborts a run and clears done and fail. The
        SRAM number is captured at each accepted start and reported with the
        result.
-     - BIST unit test and bench case: TAP reset during BIST, then a run on
-       another SRAM
+     - ``mbist_tb`` and bench run ``bist_fault``: TAP reset during BIST, then
+       a run on another SRAM
    * - S5
      - The outcome of a select during a route was not defined.
      - medium
      - A select during a check or a route gets BUSY and leaves that route
        unchanged. An accepted select drops a complete route that has not been
        swapped in.
-     - Bench case: select during a route, then swap
+     - Bench run ``sets``: select during a route, then swap
 
 Changes after the first placement
 ---------------------------------
@@ -195,7 +199,8 @@ Changes after the first placement
      - The chains snake through tiles 0, 1, 2, 3, 7, 6, 5 and 4, every tile
        chain enters and leaves at the west end of the tile's inner edge, and
        the top's segment ends each chain beside ``scan_out``.
-     - Top placement timing; scan shift simulation through every chain
+     - Top placement timing (run record of the top's scan placement) and the
+       top's chain check; the scan shift simulation is not written yet
    * - P2
      - The core reset reached every register of the top in the same cycle as
        it left the synchronizer, across 600 um, and the first placement missed
@@ -203,4 +208,4 @@ Changes after the first placement
      - medium
      - Every unit takes a registered copy of the reset, with two registers
        along the spine. The minimum reset length of 16 cycles covers them.
-     - Top placement timing; bench reset runs
+     - Top placement timing; bench runs ``resets`` and ``random_start``
