@@ -577,3 +577,64 @@ added or removed to reach a figure.
      - 31,000 synthesized
    * - whole router
      - about 110,000 placed, six SRAMs
+
+Floorplan
+---------
+
+The die is a rectangle of 619.056 x 119.34 um.
+The spine runs along its centre line from west to east between the two tile
+rows, and widens at its west end into a head that spans the die's full
+height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Size
+     - Derivation
+   * - tile
+     - 110.16 x 36.72 um (3:1)
+     - first synthesized area 1,367.8 um\ :sup:`2` times 1.35 for scan,
+       repair, tree and hold buffers, over 50%, gives 3,693 um\ :sup:`2`
+       of core; with a 1.08 um core margin that is 110.16 x 36.72 um
+   * - channel between tile columns
+     - 5.616 um
+     - 5.4 um rounded up to the 0.432 um grid that lines the tiles' pin tracks
+       up with the top's; the specification allows 10 um
+   * - outer edge margin
+     - 2.7 um
+     - a 1.08 um core margin and five rows for the processor output port
+       buffers above a one-row halo
+   * - spine
+     - 40.5 um (150 rows)
+     - about 600 east-west wires at its widest (528 trace wires, or the
+       settings words of the tiles further east, plus swap, reset and scan
+       hops) on half the tracks of M4 and M6 (36.5 tracks per um) need 33 um,
+       and the spine registers about four more at half density
+   * - head
+     - 159.408 um wide
+     - port and TAP zone 12.96 um, the two 33.25 um store SRAMs facing each
+       other across a 16.2 um store zone, and one engine column with both
+       engines' table SRAMs facing each other across a 27 um table-step
+       zone, each macro with a 2.16 um halo
+
+Tile *t* sits in column *t* mod 4 from the west, with columns starting at
+x = 159.4, 275.2, 391.0 and 506.7 um.
+Tiles 0 to 3 face north with their outer edge 2.7 um below the die's north
+edge, and tiles 4 to 7 are their mirror image about the spine (MX).
+Each ``proc_data`` pin sits directly over its tile pin, and the trace lanes
+and ``trace_step`` leave on the east edge within the spine.
+Store SRAM 0 (MY) and SRAM 1 (R0) sit on the centre line with their pins
+towards the store logic.
+Engine 0's forward (MY) and inverse (R0) SRAMs sit in the north half and
+engine 1's (R180 and MX) in the south half, pins facing their table-step
+logic.
+Each tile's sensor keep-out, 10 x 10 um at its outer east corner, holds no
+cells and no metal below M8 at both levels.
+
+The tile's power grid has M1 rails doubled on M2, vertical M5 straps at a
+5.4 um pitch that carry the current, and four pairs of horizontal M6 straps
+spread over its height that form its power pins.
+The top adds M5 straps at 2.7 um, sparse M6 straps in the spine, M7 straps at
+2.7 um, and pairs of 1.6 um M8 and M9 straps every 12.5 um, one pair centred
+on each bump row and column of the 50 um grid.
