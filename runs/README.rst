@@ -1,0 +1,64 @@
+Runs
+====
+
+Each run that decided something has a short record in this folder. The
+table gives the figures of each. Setup WNS is at SS, and hold WNS is the
+worst of the corners. Figures come from the sign-off run that the record
+names, or from the flow's own reports where it says so. DRC counts the
+router's markers and the deck's markers that stock blocks do not have.
+Area is the cell area with taps, and its share of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Setup WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+   * - 002 top scan placement
+     - top placement
+     - 26 ps (placed)
+     - 0
+     - 39 ps at SS (placed)
+     -
+     -
+     -
+   * - 003 tile first route
+     - tile GDS
+     - 68.0 ps
+     - 0
+     - 9.6 ps at FF
+     - 0
+     - 0 router, 13 deck (V1.S.3)
+     - 1,883 um2, 50.8%
+   * - 004 tile rails on M2
+     - tile GDS
+     - 66.3 ps (flow)
+     - 0
+     - 9.1 ps at FF (flow)
+     - 0
+     - 0, 0
+     - 1,884 um2, 50.8%
+   * - 005 tile IR drop, first whole sign-off
+     - tile GDS
+     - 76.6 ps
+     - 0
+     - 9.6 ps at FF
+     - 0
+     - 0, 0
+     - 1,884 um2, 50.8%
+   * - 006 tile hold margin, whole sign-off
+     - tile GDS
+     - 67.1 ps
+     - 0
+     - 13.4 ps at FF
+     - 0
+     - 0, 0
+     - 1,932 um2, 52.2%
+
+``signoff.csv`` holds the figures that sign-off's record check compares
+with later runs. Renew it with ``--record`` after a change that moves them.
