@@ -724,7 +724,7 @@ module route_engine #(
     fwd_we = 1'b0;
     fwd_other_addr = {bank, 7'd0};
     fwd_wdata = {16'd0, 1'b0, fwd_queue_data[0][13:7], 1'b0, fwd_queue_data[0][6:0]};
-    unique case (1'b1)
+    case (1'b1)
       state[SCATTER]: begin
         fwd_ce = lane_take;
         fwd_we = 1'b1;
@@ -759,7 +759,7 @@ module route_engine #(
     inv_we = 1'b1;
     inv_addr = {!bank, inv_queue_word[0]};
     inv_wdata = {16'd0, 1'b0, inv_queue_data[0][13:7], 1'b0, inv_queue_data[0][6:0]};
-    unique case (1'b1)
+    case (1'b1)
       state[SCATTER]: begin
         inv_ce = lane_take && lane_index[0];
         inv_addr = {3'd0, lane_index[5:1]};
@@ -902,7 +902,7 @@ module route_engine #(
     end else begin
       check_done <= 1'b0;
       route_done <= 1'b0;
-      unique case (1'b1)
+      case (1'b1)
         state[IDLE]: begin
           if (check_start) begin
             state <= 9'd1 << CHECK;
