@@ -40,16 +40,32 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 set west_end [tcl::mathfunc::max {*}[dict values $start_x]]
 
-# Cut the flops into bands of equal count, south to north
-# The chain whose port lies furthest south takes the southern band, so that
-# each segment ends near its port.
-set by_height [lsort -integer -index 2 $flops]
-set band_size [expr {int(ceil(double($flop_count) / $scan_chains))}]
+# Share out the flops
+# Spine flops are dealt to the chains in turn from west to east, so that
+# every chain has spine flops next to tile 4, where its segment starts. Head
+# flops are cut into bands of equal count, south to north, and the chain
+# whose port lies furthest south takes the southern band, so that each
+# segment ends near its port.
+set spine_flops {}
+set head_flops {}
+foreach flop $flops {
+  if {[lindex $flop 1] > $west_end} {
+    lappend spine_flops $flop
+  } else {
+    lappend head_flops $flop
+  }
+}
+set spine_by_x [lsort -integer -index 1 $spine_flops]
+set head_by_height [lsort -integer -index 2 $head_flops]
+set head_band [expr {int(ceil(double([llength $head_flops]) / $scan_chains))}]
 set column_width [expr {round(10.8 * $dbu)}]
 set band 0
 foreach entry [lsort -real -index 1 $port_y] {
   set chain [lindex $entry 0]
-  set members [lrange $by_height [expr {$band * $band_size}] [expr {($band + 1) * $band_size - 1}]]
+  set members [lrange $head_by_height [expr {$band * $head_band}] [expr {($band + 1) * $head_band - 1}]]
+  for {set i $band} {$i < [llength $spine_by_x]} {incr i $scan_chains} {
+    lappend members [lindex $spine_by_x $i]
+  }
   incr band
 
   # Order the band as a walk east along the spine and back, then west
