@@ -32,9 +32,10 @@ test-spine:
 # Unit tests of the model and the RTL units
 test: test-model test-engine test-tile test-spine test-bist test-smoke test-rules
 
-# Sign-off's front checks on the sources of each level
+# Sign-off's checks on the sources of each level: lock, design, bench,
+# mutants and the goals that the bench's figures measure
 .PHONY: front-tile front-top top-early ci
-SIGNOFF_FRONT ?= lock,design,bench
+SIGNOFF_FRONT ?= lock,design,bench,mutants,goals
 
 front-tile:
 	@echo "== sign-off front checks: trace_tile"
@@ -45,7 +46,7 @@ front-top:
 	signoff run signoff/trace_router.toml --only $(SIGNOFF_FRONT) --out $(BUILD)/signoff/trace_router.front
 
 # Everything that CI runs
-ci: test front-tile front-top tile-flow top-early
+ci: test front-tile front-top tile-flow top-flow top-early
 
 test-smoke:
 	$(call unit_test,trace_router_smoke)
