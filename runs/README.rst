@@ -19,6 +19,14 @@ Area is the cell area with taps, and its share of the core.
      - Overflow
      - DRC
      - Area
+   * - 001 first placements
+     - tile and top placement
+     - tile 39.7 ps, top -916 ps (placed)
+     - tile 0, top -12,180 ps
+     - tile -5.1 ps at FF (placed)
+     -
+     -
+     - tile 9,052 cells and 501 taps, 44.9%
    * - 002 top scan placement
      - top placement
      - 26 ps (placed)
@@ -59,6 +67,14 @@ Area is the cell area with taps, and its share of the core.
      - 0
      - 0, 0
      - 1,932 um2, 52.2%
+   * - 007 top segments start beside tile 4
+     - top placement
+     - -10.9 ps (placed)
+     - -90.2 ps
+     - 9.6 ps at FF (placed)
+     -
+     -
+     -
 
 ``signoff.csv`` holds the figures that sign-off's record check compares
 with later runs. Renew it with ``--record`` after a change that moves them.
