@@ -1,0 +1,148 @@
+# Project checks beside sign-off
+
+include tools/gate_sim.mk
+
+CHECKS_BUILD ?= $(BUILD)/checks
+KIT_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog
+KIT_CELL_MODELS = $(wildcard $(KIT_VERILOG)/stdcell/asap7sc7p5t_*.v) $(KIT_VERILOG)/stdcell/empty.v
+LVT_CELL_MODELS = $(addprefix $(CHECKS_BUILD)/models/lvt_,$(notdir $(KIT_CELL_MODELS)))
+GATE_MODELS = $(KIT_CELL_MODELS) $(LVT_CELL_MODELS)
+BENCH_SRAM_MODELS = tb/models/fakeram7_256x256.v tb/models/fakeram7_256x32.v
+KIT_SRAM_MODELS = $(KIT_VERILOG)/fakeram7_256x256.v $(KIT_VERILOG)/fakeram7_256x32.v
+KIT_SEQ_MODELS = $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+TILE_FINAL_NETLIST = $(BUILD)/trace_tile/12_final.v
+TILE_FINAL_DEF = $(BUILD)/trace_tile/12_final.def
+TILE_FINAL_GDS = $(BUILD)/trace_tile/final.gds
+TOP_PLACED_NETLIST = $(BUILD)/trace_router/3_3_detailed_place.v
+TOP_PLACED_DEF = $(BUILD)/trace_router/3_3_detailed_place.def
+TARGETS_TILE_LEF ?= $(TOP_TILE_LEF)
+LATENCY_BLOCK_SIZE ?= --lanes-per-block 64 --inputs-per-block 256
+
+.PHONY: checks checks-test scan-shift-tile scan-shift-top scan-shift-test reset-x reset-x-test targets targets-test
+
+# LVT cell models
+# The kit has Verilog for its RVT cells only. The LVT cells have the same
+# functions, so renamed copies in the build folder stand in for them, less
+# the primitive tables that the RVT files already define.
+$(CHECKS_BUILD)/models/lvt_%.v: $(KIT_VERILOG)/stdcell/%.v
+	@mkdir -p $(dir $@)
+	@sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+# Run the scan shift bench on a netlist
+# $(1) run name, $(2) top module, $(3) netlists, $(4) models, $(5) bench options
+define scan_shift
+	@mkdir -p $(CHECKS_BUILD)/$(1)
+	@python3 scripts/scan_chains.py --top $(2) --plusargs $(CHECKS_BUILD)/$(1)/chains.f $(3)
+	@$(SIM_RUN) $(SIM_GATE_OPTIONS) $(5) tests/scan_shift/scan_shift_tb.sv $(3) $(4) -f $(CHECKS_BUILD)/$(1)/chains.f \
+	  --top scan_shift_tb > $(CHECKS_BUILD)/$(1)/shift.log 2>&1 || { grep -v warning $(CHECKS_BUILD)/$(1)/shift.log | tail -20; exit 1; }
+	@grep 'scan shift: chain' $(CHECKS_BUILD)/$(1)/shift.log
+	@tail -1 $(CHECKS_BUILD)/$(1)/shift.log | grep '^BENCH PASS'
+endef
+
+# Scan shift through every chain of the routed tile
+scan-shift-tile: $(TILE_FINAL_NETLIST) $(LVT_CELL_MODELS)
+	@echo "== scan shift: trace_tile final netlist"
+	$(call scan_shift,scan_tile,trace_tile,$(TILE_FINAL_NETLIST),$(GATE_MODELS))
+
+# Scan shift through the placed top and its eight routed tiles
+scan-shift-top: $(TOP_PLACED_NETLIST) $(TILE_FINAL_NETLIST) $(LVT_CELL_MODELS)
+	@echo "== scan shift: trace_router placed netlist with the final tiles"
+	$(call scan_shift,scan_top,trace_router,$(TOP_PLACED_NETLIST) $(TILE_FINAL_NETLIST),$(GATE_MODELS) \
+	  $(BENCH_SRAM_MODELS),$(call SIM_DEFINE,SCAN_TOP))
+
+# The shift must fail on a tile with one flop cut off scan_en, whose chains
+# still trace whole
+scan-shift-test: $(TILE_FINAL_NETLIST) $(LVT_CELL_MODELS)
+	@echo "== scan shift on a tile with a scan enable fault"
+	@mkdir -p $(CHECKS_BUILD)/scan_fault
+	@python3 tests/cases/scan_shift_fault.py $(TILE_FINAL_NETLIST) $(CHECKS_BUILD)/scan_fault/trace_tile.v
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift-tile TILE_FINAL_NETLIST=$(CHECKS_BUILD)/scan_fault/trace_tile.v \
+	  CHECKS_BUILD=$(CHECKS_BUILD) > $(CHECKS_BUILD)/scan_fault/make.log 2>&1; then \
+	  cat $(CHECKS_BUILD)/scan_fault/make.log; echo "scan shift passed a flop cut off scan_en"; exit 1; fi
+	@grep -q 'scan chains: chain 7' $(CHECKS_BUILD)/scan_fault/make.log \
+	  || { tail -20 $(CHECKS_BUILD)/scan_fault/make.log; echo "the fault broke the chain trace, not the shift"; exit 1; }
+	@grep 'wrong\|chains failed' $(CHECKS_BUILD)/scan_fault/make.log | grep -v ' 0 wrong'
+	@echo "scan shift: the scan enable fault fails the shift"
+
+# Control outputs after both resets, in four states, with the kit's clock
+# gate and SRAM models, whose reads give X after an idle cycle
+reset-x:
+	@echo "== four-state reset: control outputs of trace_router"
+	@mkdir -p $(CHECKS_BUILD)/reset_x
+	@$(SIM_RUN) -f tests/reset_x/files.f $(KIT_SEQ_MODELS) $(KIT_SRAM_MODELS) --top reset_x_tb \
+	  > $(CHECKS_BUILD)/reset_x/reset_x.log 2>&1 || { grep -v warning $(CHECKS_BUILD)/reset_x/reset_x.log | tail -20; exit 1; }
+	@grep 'reset x' $(CHECKS_BUILD)/reset_x/reset_x.log
+	@tail -1 $(CHECKS_BUILD)/reset_x/reset_x.log | grep '^BENCH PASS'
+
+# The reset check must fail on a step counter whose tag has no reset
+reset-x-test:
+	@echo "== four-state reset with a step counter left out of reset"
+	@mkdir -p $(CHECKS_BUILD)/reset_fault
+	@sed 's|^rtl/step_counter.sv$$|tests/cases/step_counter_no_reset.sv|' tests/reset_x/files.f \
+	  > $(CHECKS_BUILD)/reset_fault/files.f
+	@grep -q step_counter_no_reset $(CHECKS_BUILD)/reset_fault/files.f
+	@if $(SIM_RUN) -f $(CHECKS_BUILD)/reset_fault/files.f $(KIT_SEQ_MODELS) $(KIT_SRAM_MODELS) --top reset_x_tb \
+	  > $(CHECKS_BUILD)/reset_fault/reset_x.log 2>&1; then \
+	  echo "the reset check passed a step tag without reset"; exit 1; fi
+	@grep -m 2 'trace_step is' $(CHECKS_BUILD)/reset_fault/reset_x.log
+	@grep 'unknown samples' $(CHECKS_BUILD)/reset_fault/reset_x.log
+	@echo "reset x: the unreset step tag fails the check"
+
+# Targets that sign-off does not measure, each reported even when another fails
+# $(1) target's log name, $(2) command
+define target_step
+	@$(2) > $(CHECKS_BUILD)/targets/$(1).log 2>&1; echo $$? > $(CHECKS_BUILD)/targets/$(1).status
+	@grep -h '^check_targets: \|^keepout gds:\|^lane latency:\|^Error' $(CHECKS_BUILD)/targets/$(1).log || true
+endef
+
+# $(1) tile DEF, $(2) tile GDS, $(3) top DEF, $(4) tile netlist, $(5) top netlist
+define targets_run
+	@rm -rf $(CHECKS_BUILD)/targets
+	@mkdir -p $(CHECKS_BUILD)/targets
+	$(call target_step,tile,TARGETS_LEVEL=tile TARGETS_DEF=$(1) $(PNR_RUN) scripts/check_targets.tcl)
+	$(call target_step,keepout_gds,$(STREAM_RUN) -rd gds_file=$(2) -rd def_file=$(1) -r scripts/check_keepout_gds.py)
+	$(call target_step,top,TARGETS_LEVEL=top TARGETS_DEF=$(3) TARGETS_TILE_LEF=$(TARGETS_TILE_LEF) \
+	  $(PNR_RUN) scripts/check_targets.tcl)
+	$(call target_step,latency,python3 scripts/lane_latency.py --top trace_router --block trace_tile --expect 6 \
+	  $(LATENCY_BLOCK_SIZE) $(5) $(4))
+endef
+
+targets: $(TILE_FINAL_DEF) $(TILE_FINAL_GDS) $(TOP_PLACED_DEF) $(TILE_FINAL_NETLIST) $(TOP_PLACED_NETLIST)
+	@echo "== layout targets: routed tile, placed top, lane latency"
+	$(call targets_run,$(TILE_FINAL_DEF),$(TILE_FINAL_GDS),$(TOP_PLACED_DEF),$(TILE_FINAL_NETLIST),$(TOP_PLACED_NETLIST))
+	@failed=$$(grep -L '^0$$' $(CHECKS_BUILD)/targets/*.status | xargs -r -n 1 basename | sed 's/.status//'); \
+	  if [ -n "$$failed" ]; then echo "targets: failed:" $$failed; exit 1; fi
+	@echo "targets: all met"
+
+# Every target check must fail on layouts and a netlist with planted faults
+targets-test: $(TILE_FINAL_DEF) $(TILE_FINAL_GDS) $(TOP_PLACED_DEF)
+	@echo "== layout targets on planted faults"
+	@mkdir -p $(CHECKS_BUILD)/target_faults
+	@TARGETS_LEVEL=tile TARGETS_DEF=$(TILE_FINAL_DEF) TARGETS_FAULT_DEF=$(CHECKS_BUILD)/target_faults/tile.def \
+	  $(PNR_RUN) tests/cases/targets_faults.tcl > $(CHECKS_BUILD)/target_faults/tile_faults.log 2>&1 \
+	  || { tail -20 $(CHECKS_BUILD)/target_faults/tile_faults.log; exit 1; }
+	@TARGETS_LEVEL=top TARGETS_DEF=$(TOP_PLACED_DEF) TARGETS_TILE_LEF=$(TARGETS_TILE_LEF) \
+	  TARGETS_FAULT_DEF=$(CHECKS_BUILD)/target_faults/top.def \
+	  $(PNR_RUN) tests/cases/targets_faults.tcl > $(CHECKS_BUILD)/target_faults/top_faults.log 2>&1 \
+	  || { tail -20 $(CHECKS_BUILD)/target_faults/top_faults.log; exit 1; }
+	@$(STREAM_RUN) -rd gds_file=$(TILE_FINAL_GDS) -rd fault_file=$(CHECKS_BUILD)/target_faults/tile.gds \
+	  -r tests/cases/keepout_gds_fault.py > $(CHECKS_BUILD)/target_faults/gds_faults.log 2>&1 \
+	  || { tail -20 $(CHECKS_BUILD)/target_faults/gds_faults.log; exit 1; }
+	@grep -h '^faults:' $(CHECKS_BUILD)/target_faults/*_faults.log
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) targets CHECKS_BUILD=$(CHECKS_BUILD)/target_faults \
+	  TILE_FINAL_DEF=$(CHECKS_BUILD)/target_faults/tile.def TILE_FINAL_GDS=$(CHECKS_BUILD)/target_faults/tile.gds \
+	  TOP_PLACED_DEF=$(CHECKS_BUILD)/target_faults/top.def TOP_PLACED_NETLIST=tests/cases/lane_latency_uneven.v \
+	  TILE_FINAL_NETLIST=tests/cases/lane_latency_uneven.v \
+	  LATENCY_BLOCK_SIZE='--lanes-per-block 2 --inputs-per-block 2' > $(CHECKS_BUILD)/target_faults/make.log 2>&1; then \
+	  cat $(CHECKS_BUILD)/target_faults/make.log; echo "targets passed the planted faults"; exit 1; fi
+	@grep 'FAIL' $(CHECKS_BUILD)/target_faults/make.log
+	@for fault in 'tile keep-out: 1 cells' 'tile keep-out: 1 wire' 'tile pins: 1 off' 'M3 (30/0)' \
+	  'channels between tile columns' 'lane latency: FAIL'; do \
+	  grep -q "$$fault" $(CHECKS_BUILD)/target_faults/make.log || { echo "missed: $$fault"; exit 1; }; done
+	@echo "targets: every planted fault found"
+
+# Every project check, and each one's failure on a bad input
+checks: scan-shift-tile scan-shift-top reset-x targets
+
+checks-test: scan-shift-test reset-x-test targets-test
