@@ -4,6 +4,7 @@ BUILD ?= build
 include tools/tools.mk
 include tools/flow.mk
 include tools/top_flow.mk
+include scripts/checks.mk
 
 .PHONY: test test-model test-engine test-tile test-spine test-bist test-smoke test-rules
 

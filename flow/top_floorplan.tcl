@@ -232,7 +232,7 @@ set_io_pin_constraint -pin_names $north_lanes -region right:[expr {$spine_mid + 
 set_io_pin_constraint -pin_names $south_lanes -region right:[expr {$spine_y0 + 0.5}]-[expr {$spine_mid - 1.0}]
 set_io_pin_constraint -pin_names [lmap port [get_ports {trace_step[*]}] { get_name $port }] \
   -region right:[expr {$spine_mid - 1.0}]-[expr {$spine_mid + 1.0}]
-set west_ports [get_ports {pkt_* tck tms tdi trst_n tdo rst_n scan_*}]
+set west_ports [get_ports {pkt_* tck tms tdi trst_n tdo rst_n scan_* test_mode}]
 set_io_pin_constraint -pin_names [lmap port $west_ports { get_name $port }] -region left:*
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
 
