@@ -1024,17 +1024,4 @@ module route_engine #(
   assign table_steps = {steps_high, steps_low};
   assign table_cycles = {cycles_high, cycles_low};
 
-  // Checks
-
-  // Store data must only arrive on an empty or emptying buffer
-  assert property (@(posedge clk_core) disable iff (!rst_n)
-    store_rvalid && stream_on |-> (lane_count == 6'd0) || (lane_count == 6'd1 && lane_take));
-
-  // The queue must never hold more than two words
-  assert property (@(posedge clk_core) disable iff (!rst_n)
-    fwd_push && !fwd_pop |-> !fwd_queue_valid[1]);
-
-  assert property (@(posedge clk_core) disable iff (!rst_n)
-    inv_push && !inv_pop |-> !inv_queue_valid[1]);
-
 endmodule

@@ -402,6 +402,18 @@ module route_engine_tb;
                route_cycles, table_steps, table_cycles, word_count);
     endtask
 
+    // Store data must only arrive on an empty or emptying lane buffer
+    assert property (@(posedge clk_core) disable iff (!rst_n)
+      u_dut.store_rvalid && u_dut.stream_on |->
+        (u_dut.lane_count == 6'd0) || (u_dut.lane_count == 6'd1 && u_dut.lane_take));
+
+    // The write queues must never hold more than two words
+    assert property (@(posedge clk_core) disable iff (!rst_n)
+      u_dut.fwd_push && !u_dut.fwd_pop |-> !u_dut.fwd_queue_valid[1]);
+
+    assert property (@(posedge clk_core) disable iff (!rst_n)
+      u_dut.inv_push && !u_dut.inv_pop |-> !u_dut.inv_queue_valid[1]);
+
     // Control outputs must be known once reset has acted
     always @(negedge clk_core) begin
       if (rst_n && $isunknown({busy, check_done, route_done, store_req, cfg_req, check_repeat})) begin
