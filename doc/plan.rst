@@ -632,6 +632,11 @@ logic.
 Each tile's sensor keep-out, 10 x 10 um at its outer east corner, holds no
 cells and no metal below M8 at both levels.
 
+The routed tile is held to 50% utilization within one point either way,
+which is about one row of the outline.
+When a routed pass lands outside that band, the outline is corrected from
+the routed area and the flow is run again.
+
 The tile's power grid has M1 rails doubled on M2, vertical M5 straps at a
 5.4 um pitch that carry the current, and four pairs of horizontal M6 straps
 spread over its height that form its power pins.

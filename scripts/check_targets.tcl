@@ -4,10 +4,10 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set level $::env(TARGETS_LEVEL)
 set def_file $::env(TARGETS_DEF)
 
-# Routed tile utilization: 50% is the target, and the band allows for the
-# hold buffers and tree that only the routed tile shows.
-set utilization_band {0.45 0.55}
-set utilization_text 45-55%
+# Routed tile utilization: 50% is the target. One point either way is the
+# step of one outline correction, about one row of the tile.
+set utilization_band {0.49 0.51}
+set utilization_text 49-51%
 set max_channel 10.0
 set max_slvt 0.35
 set keepout_size 10.0
