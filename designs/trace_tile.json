@@ -53,7 +53,8 @@
       "+test=resets +seed=7 +tck_phase_ps=31100",
       "+test=crossings +seed=8 +tck_phase_ps=13700",
       "+test=random_start +seed=9 +tck_phase_ps=2900",
-      "+test=traffic +seed=10 +sram_idle_x"
+      "+test=traffic +seed=10 +sram_idle_x",
+      "+test=network +seed=11"
     ],
     "instance": "dut.u_tile_0"
   },
