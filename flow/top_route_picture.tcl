@@ -1,0 +1,29 @@
+# Routed trace router picture
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram7_256x256.lef
+read_lef $platform/lef/fakeram7_256x32.lef
+read_lef $::env(TOP_TILE_LEF)
+read_def $::env(TOP_PICTURE_DEF)
+
+# Show the signal wires over the cells and macros, without the supply grid
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Layers/M1" visible false
+gui::set_display_controls "Layers/V1" visible false
+gui::set_display_controls "Tracks/*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Physical/Fill cell" visible false
+gui::set_display_controls "Blockages/*" visible true
+
+# Write the whole die at the requested width
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $dbu} }]
+set resolution [expr {([lindex $area 2] - [lindex $area 0]) / $::env(TOP_PICTURE_WIDTH)}]
+save_image -area $area -resolution $resolution [file normalize $::env(TOP_PICTURE)]
+puts "== trace_router: picture written to $::env(TOP_PICTURE)"
