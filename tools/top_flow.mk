@@ -131,3 +131,75 @@ top-early: $(TOP_BUILD)/3_3_detailed_place.def
 	  -D tile_views=$(TOP_TILE_VIEW_DIR)
 
 top-flow: top-place top-report top-scan-check top-scan-check-test top-picture
+
+# Top from placement to GDS
+TOP_ROUTE_THREADS = 6
+TOP_ROUTE_ENV = TOP_RESULTS=$(TOP_BUILD) TOP_TILE_VIEW_DIR=$(TOP_TILE_VIEW_DIR) TOP_THREADS=$(TOP_ROUTE_THREADS)
+TOP_ROUTE_SCRIPTS = flow/top_libraries.tcl $(TOP_SDC)
+TOP_TILE_GDS ?= $(BUILD)/trace_tile/final.gds
+
+.PHONY: top-cts top-groute top-route top-final top-gds top-route-picture top-power-sources top-layout
+
+# Run one stage behind placement, keep its log and show its own lines
+# $(1) script, $(2) log name
+define top_route_stage
+	@echo "== top $(2)"
+	@mkdir -p $(TOP_LOGS)
+	@$(TOP_ROUTE_ENV) $(PNR) -threads $(TOP_ROUTE_THREADS) -exit $(1) > $(TOP_LOGS)/$(2).log 2>&1 \
+	  || { tail -30 $(TOP_LOGS)/$(2).log; exit 1; }
+	@grep -E '^== trace_router|^Design area' $(TOP_LOGS)/$(2).log || true
+endef
+
+# Clock tree: trunk, taps, balance, SRAMs on the register tree
+$(TOP_BUILD)/4_1_cts.odb: flow/top_cts.tcl $(TOP_ROUTE_SCRIPTS) $(TOP_BUILD)/3_3_detailed_place.def
+	$(call top_route_stage,flow/top_cts.tcl,cts)
+
+# Setup and hold repair at SS and FF on the built tree
+$(TOP_BUILD)/4_2_cts_repair.odb: flow/top_cts_repair.tcl $(TOP_ROUTE_SCRIPTS) $(TOP_BUILD)/4_1_cts.odb
+	$(call top_route_stage,flow/top_cts_repair.tcl,cts_repair)
+
+$(TOP_BUILD)/5_groute.odb: flow/top_groute.tcl $(TOP_ROUTE_SCRIPTS) $(TOP_BUILD)/4_2_cts_repair.odb
+	$(call top_route_stage,flow/top_groute.tcl,groute)
+	@grep -E 'Total|overflow' $(TOP_LOGS)/groute.log | tail -4
+
+$(TOP_BUILD)/6_route.odb: flow/top_route.tcl $(TOP_ROUTE_SCRIPTS) $(TOP_BUILD)/5_groute.odb
+	$(call top_route_stage,flow/top_route.tcl,route)
+	@grep 'Number of violations' $(TOP_LOGS)/route.log | tail -1
+	@! test -s $(TOP_BUILD)/reports/route_drc.rpt || { echo "detailed route left violations"; exit 1; }
+
+# Fill, supplies, final DEF and netlist
+$(TOP_BUILD)/final.def: flow/top_final.tcl $(TOP_ROUTE_SCRIPTS) $(TOP_BUILD)/6_route.odb
+	$(call top_route_stage,flow/top_final.tcl,final)
+
+# GDS, with the routed tile's own GDS as the tile's layout
+$(TOP_BUILD)/final.gds: flow/top_gds.py $(TOP_BUILD)/final.def $(TOP_TILE_GDS)
+	@echo "== top gds"
+	@$(STREAM_RUN) -rd platform_dir=$(FLOW_HOME)/platforms/asap7 -rd def_file=$(TOP_BUILD)/final.def \
+	  -rd tile_lef=$(abspath $(TOP_TILE_LEF)) -rd tile_gds=$(abspath $(TOP_TILE_GDS)) -rd gds_file=$@ -r flow/top_gds.py \
+	  > $(TOP_LOGS)/gds.log 2>&1 || { tail -30 $(TOP_LOGS)/gds.log; exit 1; }
+	@grep '^gds: ' $(TOP_LOGS)/gds.log
+
+top-cts: $(TOP_BUILD)/4_2_cts_repair.odb
+top-groute: $(TOP_BUILD)/5_groute.odb
+top-route: $(TOP_BUILD)/6_route.odb
+top-final: $(TOP_BUILD)/final.def
+top-gds: $(TOP_BUILD)/final.gds
+
+# Picture of the routed top
+doc/images/trace_router.png: $(TOP_BUILD)/final.def flow/top_route_picture.tcl
+	@echo "== top routed picture"
+	@mkdir -p doc/images
+	@TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_PICTURE_DEF=$(TOP_BUILD)/final.def TOP_PICTURE=$@ \
+	  TOP_PICTURE_WIDTH=800 $(VIEWER_RUN) flow/top_route_picture.tcl > $(TOP_LOGS)/route_picture.log 2>&1 < /dev/null \
+	  || { tail -30 $(TOP_LOGS)/route_picture.log; exit 1; }
+	@test -s $@
+
+top-route-picture: doc/images/trace_router.png
+
+# Bump feed points for the sign-off drop analysis, as the grid step wrote them
+signoff/trace_router.bumps.toml: $(TOP_BUILD)/2_pdn.def
+	@cp $(TOP_BUILD)/power_sources.toml $@
+
+top-power-sources: signoff/trace_router.bumps.toml
+
+top-layout: top-gds top-route-picture top-power-sources
