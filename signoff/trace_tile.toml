@@ -20,7 +20,7 @@ model = ["tb/models/fakeram7_256x32.v"]
 # that of tile 0 in the top's workload run. The grid is fed over its M6
 # supply pins, where the top's M7 straps land.
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 mode = "func"
 
 [[mode]]
