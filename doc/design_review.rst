@@ -53,7 +53,8 @@ First review
        end. A tile takes 30 words.
      - ``route_engine_tb``: every settings word (tile, address, data)
        against the model; every bench run checks that after every swap every
-       lane shows its selected input
+       lane shows its selected input, and run ``network`` carries a lane over
+       every network wire that a route can use
    * - R4
      - At ``ENGINES`` = 4 two engines serve the north row and can drive its
        settings bus in the same cycle, so words are lost. At 3 the shares
