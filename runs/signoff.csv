@@ -9,15 +9,15 @@ trace_tile,bench_table_cycles,14336
 trace_tile,bench_table_steps,14336
 trace_tile,bench_trace_latency_cycles,6
 trace_tile,bench_trace_latency_spread,0
-trace_tile,cell_area_um2,1932.19
-trace_tile,core_area_um2,3732.48
-trace_tile,die_area_um2,4045.08
+trace_tile,cell_area_um2,1956.9
+trace_tile,core_area_um2,3905.91
+trace_tile,die_area_um2,4225.5
 trace_tile,excepted_endpoints,0
 trace_tile,exceptions,4
-trace_tile,hold_slack_ns,0.013375
+trace_tile,hold_slack_ns,0.014777
 trace_tile,period_ns,0.943
-trace_tile,power_mw,5.25263
-trace_tile,setup_slack_ns,0.067055
+trace_tile,power_mw,5.41911
+trace_tile,setup_slack_ns,0.047497
 trace_tile,synth_cells,8240
 trace_tile,timed_endpoints,12544
-trace_tile,wire_length_um,52312.9
+trace_tile,wire_length_um,52302.1
