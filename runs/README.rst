@@ -75,6 +75,14 @@ Area is the cell area with taps, and its share of the core.
      -
      -
      -
+   * - 008 tile outline from the routed area
+     - tile GDS, whole sign-off
+     - 47.5 ps
+     - 0
+     - 14.8 ps
+     - 0
+     - 0, 0
+     - 1,957 um2, 50.5%
 
 ``signoff.csv`` holds the figures that sign-off's record check compares
 with later runs. Renew it with ``--record`` after a change that moves them.
