@@ -1,7 +1,7 @@
-include = "signoff/trace_router.limits.toml"
+include = ["signoff/trace_router.limits.toml", "signoff/trace_router.bumps.toml"]
 design = "designs/trace_router.json"
 
-# Through placement for now; the routed database and GDS follow
+# Routed, filled top
 [files]
 synth = "build/trace_router/synth/synth.v"
 def = "build/trace_router/final.def"
@@ -25,6 +25,12 @@ name = "trace_tile"
 lef = "$tile_views/trace_tile.lef"
 gds = "build/trace_tile/final.gds"
 lib = { slow = "$tile_views/trace_tile_SS.lib", typical = "$tile_views/trace_tile_TT.lib", fast = "$tile_views/trace_tile_FF.lib" }
+
+# The workload run gives the activity. The drop is judged from the bump
+# sites that the grid step writes (signoff/trace_router.bumps.toml).
+[power]
+workload = "test=workload,seed=1"
+mode = "func"
 
 [[mode]]
 name = "func"
