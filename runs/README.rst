@@ -83,6 +83,14 @@ Area is the cell area with taps, and its share of the core.
      - 0
      - 0, 0
      - 1,957 um2, 50.5%
+   * - 009 top clock tree and route, third pass
+     - top GDS
+     - -114.3 ps
+     - -31.2 ns
+     - 1.6 ps at FF
+     - 0
+     - 0 router, deck not run
+     - 48,339 um2 with the macros, 65% (flow)
 
 ``signoff.csv`` holds the figures that sign-off's record check compares
 with later runs. Renew it with ``--record`` after a change that moves them.
