@@ -560,9 +560,9 @@ engine), so three engines would take the top to about 36,500 cells.
 ``ENGINES`` stays at 2.
 That gives the six SRAMs of the specification (two store SRAMs and two table
 SRAMs for each engine), and no engine count brings the cell total near the
-specification's estimate of about 223,000: two engines give about 110,000
-placed cells (eight tiles of about 9,550 with taps, and the top), four would
-add about 15,000 and four SRAMs.
+specification's estimate of about 223,000: two engines give about 145,000
+routed cells (eight tiles of about 12,400, and the top's 45,400), and four
+would add about 15,000 cells and four SRAMs.
 The estimates are therefore corrected to the measured sizes, with no logic
 added or removed to reach a figure.
 
@@ -572,16 +572,17 @@ added or removed to reach a figure.
    * - Level
      - Planned cells
    * - ``trace_tile``
-     - 8,300 synthesized, about 9,600 placed with scan, repair and taps
+     - 8,300 synthesized, about 12,400 routed with scan, tree, repair and
+       hold buffers
    * - ``trace_router`` own logic
      - 31,000 synthesized
    * - whole router
-     - about 110,000 placed, six SRAMs
+     - about 145,000 routed, six SRAMs
 
 Floorplan
 ---------
 
-The die is a rectangle of 619.056 x 119.34 um.
+The die is a rectangle of 628.992 x 120.96 um.
 The spine runs along its centre line from west to east between the two tile
 rows, and widens at its west end into a head that spans the die's full
 height.
@@ -593,12 +594,13 @@ height.
      - Size
      - Derivation
    * - tile
-     - 110.16 x 36.72 um (3:1)
-     - first synthesized area 1,367.8 um\ :sup:`2` times 1.35 for scan,
-       repair, tree and hold buffers, over 50%, gives 3,693 um\ :sup:`2`
-       of core; with a 1.08 um core margin that is 110.16 x 36.72 um
+     - 112.59 x 37.53 um (3:1)
+     - first synthesized area 1,367.8 um\ :sup:`2` times 1.41 for scan,
+       repair, tree and hold buffers (measured on the first routed tile),
+       over 50%, gives 3,857 um\ :sup:`2` of core; with a 1.08 um core
+       margin that is 112.59 x 37.53 um
    * - channel between tile columns
-     - 5.616 um
+     - 5.778 um
      - 5.4 um rounded up to the 0.432 um grid that lines the tiles' pin tracks
        up with the top's; the specification allows 10 um
    * - outer edge margin
@@ -619,7 +621,7 @@ height.
        zone, each macro with a 2.16 um halo
 
 Tile *t* sits in column *t* mod 4 from the west, with columns starting at
-x = 159.4, 275.2, 391.0 and 506.7 um.
+x = 159.4, 277.8, 396.1 and 514.5 um.
 Tiles 0 to 3 face north with their outer edge 2.7 um below the die's north
 edge, and tiles 4 to 7 are their mirror image about the spine (MX).
 Each ``proc_data`` pin sits directly over its tile pin, and the trace lanes
