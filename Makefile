@@ -34,9 +34,9 @@ test-spine:
 test: test-model test-engine test-tile test-spine test-bist test-smoke test-rules
 
 # Sign-off's checks on the sources of each level: lock, design, bench,
-# mutants and the goals that the bench's figures measure
+# coverage, mutants and the goals that the bench's figures measure
 .PHONY: front-tile front-top top-early ci
-SIGNOFF_FRONT ?= lock,design,bench,mutants,goals
+SIGNOFF_FRONT ?= lock,design,bench,coverage,mutants,goals
 
 front-tile:
 	@echo "== sign-off front checks: trace_tile"
