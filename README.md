@@ -30,8 +30,10 @@ its whole sign-off run has not been made. The RTL is not frozen.
 | `trace_tile` | SIGNOFF PASS (27 checks passed, 7 not applicable) | whole run on the routed tile, record 008 |
 | `trace_router` | open: timing and layout groups run, setup, drop and a port buffer fail; decks, gate simulation, equivalence and crossings not run | record 009 |
 
-Targets against measured results. Figures come from commit
-`FIGURE_COMMIT`, from the runs named.
+Targets against measured results. The tile's and the bench's figures come
+from the tile's whole sign-off at commit `3fe4061`, the top's from its
+sign-off of the timing and layout groups at commit `7c93628`, and the
+remaining figures from `make targets` on those layouts.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
