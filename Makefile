@@ -5,6 +5,7 @@ include tools/tools.mk
 include tools/flow.mk
 include tools/top_flow.mk
 include scripts/checks.mk
+include scripts/flat.mk
 
 .PHONY: test test-model test-engine test-tile test-spine test-bist test-smoke test-rules
 

@@ -96,6 +96,12 @@ set_load 4 [all_outputs]
 # gives no figure get 40% of their clock's period.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
+if {[info exists ::top_reference_pin]} {
+  # Take the reference register from the caller when the tiles are read as
+  # netlists, because their registers would pull the mean away from the
+  # top's own.
+  set core [list -clock clk_core -reference_pin [get_pins $::top_reference_pin]]
+}
 set test [at_mean_arrival tck]
 set core_share [expr {0.4 * $core_period}]
 
@@ -136,6 +142,14 @@ set_output_delay {*}$core -max $scan_io [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 set_input_delay {*}$core -max $core_share [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+if {$mode in {func mbist}} {
+  # Drop the scan hops into the tiles while scan_en is held low. Each hop
+  # starts at the previous tile's lockup latch on the falling edge, and with
+  # scan_en low a tile's scan_in reaches no register and no output: the
+  # tile's equivalence proof against its RTL, which never reads scan_in,
+  # holds scan_en at 0 and leaves scan_in free. Shift mode times the hops.
+  set_false_path -through [get_pins {u_tile_*/scan_in[*]}]
+}
 if {$mode eq "flow"} {
   # Give scan_en ten core periods in layout. It changes only while the
   # clock runs at the 10 ns shift period, since no test launches from the

@@ -162,6 +162,7 @@ proc path_level {pin} {
 # here includes the tiles' registers, while the top's own sign-off sees
 # the tile as a model and takes the top's registers alone.
 set arrival [dict create top {0 0.0} tile {0 0.0}]
+set top_arrivals {}
 foreach pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
@@ -171,6 +172,9 @@ foreach pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
   set level [expr {[path_level $pin] eq "top" ? "top" : "tile"}]
   lassign [dict get $arrival $level] count total
   dict set arrival $level [list [incr count] [expr {$total + ($early + $late) / 2}]]
+  if {$level eq "top"} {
+    lappend top_arrivals [list [get_full_name $pin] [expr {($early + $late) / 2}]]
+  }
 }
 lassign [dict get $arrival top] top_count top_total
 lassign [dict get $arrival tile] tile_count tile_total
@@ -179,6 +183,24 @@ if {$top_count == 0 || $tile_count == 0} {
 }
 flat_note [format "%s: clk_core mean arrival %.1f ps at %d top registers, %.1f ps at %d tile registers" \
   $run [expr {$top_total / $top_count}] $top_count [expr {$tile_total / $tile_count}] $tile_count]
+
+# Count the port budgets from the top's own registers
+# Read the constraints again with the top register nearest the top's mean
+# arrival as the reference, as the top's sign-off takes it.
+set top_mean [expr {$top_total / $top_count}]
+set nearest [lindex [lsort -real -index 1 [lmap entry $top_arrivals {
+  list [lindex $entry 0] [expr {abs([lindex $entry 1] - $top_mean)}]
+}]] 0 0]
+set ::top_reference_pin $nearest
+with_output_to_variable sdc_log {
+  read_sdc $::env(FLAT_SDC)
+}
+set sdc_warnings [regexp -all -inline -line {^\[(?:WARNING|ERROR) [^\]]+\].*$} $sdc_log]
+if {[llength $sdc_warnings] > 0} {
+  lappend problems "[llength $sdc_warnings] warnings from the constraints read again, first: [lindex $sdc_warnings 0]"
+}
+set_propagated_clock [all_clocks]
+flat_note "$run: port budgets count from $nearest"
 
 # Summarize
 set setup_wns [worst_slack -max]
