@@ -15,6 +15,7 @@ TILE_FINAL_NETLIST = $(BUILD)/trace_tile/12_final.v
 TILE_FINAL_DEF = $(BUILD)/trace_tile/12_final.def
 TILE_FINAL_GDS = $(BUILD)/trace_tile/final.gds
 TOP_PLACED_NETLIST = $(BUILD)/trace_router/3_3_detailed_place.v
+TOP_FINAL_NETLIST ?= $(BUILD)/trace_router/final.v
 TOP_PLACED_DEF = $(BUILD)/trace_router/3_3_detailed_place.def
 TARGETS_TILE_LEF ?= $(TOP_TILE_LEF)
 LATENCY_BLOCK_SIZE ?= --lanes-per-block 64 --inputs-per-block 256
@@ -45,10 +46,18 @@ scan-shift-tile: $(TILE_FINAL_NETLIST) $(LVT_CELL_MODELS)
 	@echo "== scan shift: trace_tile final netlist"
 	$(call scan_shift,scan_tile,trace_tile,$(TILE_FINAL_NETLIST),$(GATE_MODELS))
 
-# Scan shift through the placed top and its eight routed tiles
-scan-shift-top: $(TOP_PLACED_NETLIST) $(TILE_FINAL_NETLIST) $(LVT_CELL_MODELS)
+.PHONY: scan-shift-top-placed bist-gate bist-gate-test
+
+# Scan shift through the routed top and its eight routed tiles
+scan-shift-top: $(TOP_FINAL_NETLIST) $(TILE_FINAL_NETLIST) $(LVT_CELL_MODELS)
+	@echo "== scan shift: trace_router final netlist with the final tiles"
+	$(call scan_shift,scan_top,trace_router,$(TOP_FINAL_NETLIST) $(TILE_FINAL_NETLIST),$(GATE_MODELS) \
+	  $(BENCH_SRAM_MODELS),$(call SIM_DEFINE,SCAN_TOP))
+
+# The same on the placed top, before it is routed
+scan-shift-top-placed: $(TOP_PLACED_NETLIST) $(TILE_FINAL_NETLIST) $(LVT_CELL_MODELS)
 	@echo "== scan shift: trace_router placed netlist with the final tiles"
-	$(call scan_shift,scan_top,trace_router,$(TOP_PLACED_NETLIST) $(TILE_FINAL_NETLIST),$(GATE_MODELS) \
+	$(call scan_shift,scan_top_placed,trace_router,$(TOP_PLACED_NETLIST) $(TILE_FINAL_NETLIST),$(GATE_MODELS) \
 	  $(BENCH_SRAM_MODELS),$(call SIM_DEFINE,SCAN_TOP))
 
 # The shift must fail on a tile with one flop cut off scan_en, whose chains
@@ -64,6 +73,37 @@ scan-shift-test: $(TILE_FINAL_NETLIST) $(LVT_CELL_MODELS)
 	  || { tail -20 $(CHECKS_BUILD)/scan_fault/make.log; echo "the fault broke the chain trace, not the shift"; exit 1; }
 	@grep 'wrong\|chains failed' $(CHECKS_BUILD)/scan_fault/make.log | grep -v ' 0 wrong'
 	@echo "scan shift: the scan enable fault fails the shift"
+
+# Memory BIST bench on the routed top with the bench SRAM models, whose
+# +sram_fault=N plants a stuck bit in SRAM N
+bist_gate_sim = $(SIM_RUN) $(SIM_GATE_OPTIONS) tests/bist_gate/bist_gate_tb.sv $(TOP_FINAL_NETLIST) \
+  $(TILE_FINAL_NETLIST) $(GATE_MODELS) $(BENCH_SRAM_MODELS) --top bist_gate_tb $(1)
+BIST_GATE_FAULTS ?= 0 1 2 3 4 5
+
+# BIST of all six SRAMs through the TAP
+bist-gate: $(TOP_FINAL_NETLIST) $(TILE_FINAL_NETLIST) $(LVT_CELL_MODELS)
+	@echo "== memory BIST through the TAP: trace_router final netlist"
+	@mkdir -p $(CHECKS_BUILD)/bist_gate
+	@$(call bist_gate_sim) > $(CHECKS_BUILD)/bist_gate/bist.log 2>&1 \
+	  || { grep -v warning $(CHECKS_BUILD)/bist_gate/bist.log | tail -20; exit 1; }
+	@grep 'bist gate: IDCODE\|bist gate: SRAM [0-9]*: done' $(CHECKS_BUILD)/bist_gate/bist.log
+	@tail -1 $(CHECKS_BUILD)/bist_gate/bist.log | grep '^BENCH PASS'
+
+# A stuck bit in each SRAM must fail that SRAM's run and no other check
+bist-gate-test: $(TOP_FINAL_NETLIST) $(TILE_FINAL_NETLIST) $(LVT_CELL_MODELS)
+	@echo "== memory BIST with a stuck bit in SRAMs $(BIST_GATE_FAULTS) in turn"
+	@mkdir -p $(CHECKS_BUILD)/bist_fault
+	@for sram in $(BIST_GATE_FAULTS); do \
+	  log=$(CHECKS_BUILD)/bist_fault/sram_$$sram.log; \
+	  if $(call bist_gate_sim,+sram_fault=$$sram) > $$log 2>&1; then \
+	    grep 'bist gate: SRAM' $$log; echo "BIST passed a stuck bit in SRAM $$sram"; exit 1; fi; \
+	  grep -q "^sram model: SRAM $$sram " $$log \
+	    || { grep -v warning $$log | tail -20; echo "no stuck bit planted in SRAM $$sram"; exit 1; }; \
+	  grep -q "^bist gate: failed SRAMs: $$sram$$" $$log && grep -q 'bist gate: .* cycles, 1 errors$$' $$log \
+	    || { grep 'bist gate' $$log | tail -20; echo "the stuck bit in SRAM $$sram failed other checks"; exit 1; }; \
+	  grep "bist gate: SRAM $$sram: done" $$log; \
+	done
+	@echo "bist gate: a stuck bit in each SRAM fails that SRAM's run"
 
 # Control outputs after both resets, in four states, with the kit's clock
 # gate and SRAM models, whose reads give X after an idle cycle
@@ -143,6 +183,6 @@ targets-test: $(TILE_FINAL_DEF) $(TILE_FINAL_GDS) $(TOP_PLACED_DEF)
 	@echo "targets: every planted fault found"
 
 # Every project check, and each one's failure on a bad input
-checks: scan-shift-tile scan-shift-top reset-x targets
+checks: scan-shift-tile scan-shift-top bist-gate reset-x targets
 
-checks-test: scan-shift-test reset-x-test targets-test
+checks-test: scan-shift-test bist-gate-test reset-x-test targets-test
