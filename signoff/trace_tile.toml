@@ -1,4 +1,5 @@
-include = "signoff/trace_tile.limits.toml"
+include = ["signoff/trace_tile.limits.toml", "signoff/tile_feeds/trace_tile$variant.toml"]
+name = "trace_tile$variant"
 design = "designs/trace_tile.json"
 
 # Routed, filled tile
@@ -19,6 +20,12 @@ model = ["tb/models/fakeram7_256x32.v"]
 # The tile is tested where it stands, by the top's bench, so its power is
 # that of tile 0 in the top's workload run. The grid is fed over its M6
 # supply pins, where the top's M7 straps land.
+# A variant feeds it only at the via sites of one pattern of the top's
+# M7 straps over an instance, from signoff/tile_feeds/ (make tile-feeds),
+# for example -D variant=-tiles_0_4.
+[vars]
+variant = ""
+
 [power]
 workload = "test=workload,seed=1"
 mode = "func"
