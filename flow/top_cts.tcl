@@ -10,6 +10,20 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
+
+# Keep the port buffers
+# Repair took out the input buffer of pkt_out_tready once, which leaves
+# the port on logic.
+set port_buffers {}
+foreach port [get_ports * -filter "name != clk_core && name != tck"] {
+  foreach pin [get_pins -of_objects [get_nets -of_objects $port]] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match BUF* [get_property $cell ref_name]]} {
+      lappend port_buffers $cell
+    }
+  }
+}
+set_dont_touch $port_buffers
 set dbu [$block getDbUnitsPerMicron]
 proc microns {value} {
   expr {$value / double($::dbu)}
@@ -57,15 +71,20 @@ foreach pin [get_pins -of_objects $clock_net -filter "direction == input"] {
 stage_note "clock tree: [llength $srams] SRAM clock pins taken off clk_core"
 
 # Deal the sinks to the taps by place
-# A sink belongs to the tap of the zone or tile column that holds it: a
-# tile's clock pin and the spine registers beside that tile, or the head's
-# logic with its own zone.
+# A register belongs to the tap of the zone or tile column that holds it.
+# The tiles' clock pins are kept apart for taps of their own.
 set sinks [dict create]
 foreach name $tap_names {
   dict set sinks $name {}
 }
+set tile_pins [dict create]
 foreach pin [get_pins -of_objects $clock_net -filter "direction == input"] {
   set inst [[$block findITerm [get_full_name $pin]] getInst]
+  if {[[$inst getMaster] getName] eq "trace_tile"} {
+    regexp {u_tile_([0-7])} [$inst getName] -> tile
+    dict lappend tile_pins column_[expr {$tile % 4}] [get_full_name $pin]
+    continue
+  }
   set box [$inst getBBox]
   set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set chosen [lindex $tap_names 0]
@@ -93,37 +112,119 @@ foreach name $tap_names x $tap_x {
 }
 
 # Build the trunk
-# A trunk buffer stands at the pin, at each tap but the last, and between
-# taps more than 120 um apart. Each drives the stretch to the next trunk
-# buffer and the tap buffer there. Built from the east end back to the pin.
-# Buffers every 60 um put 50 ps more on the latest tap and balanced the
-# corners no better.
-set trunk_step 120.0
-set trunk_x [list 2.0]
-set tap_at [dict create]
-set previous 2.0
-foreach x $tap_x buffer $tap_buffers {
-  set span [expr {$x - $previous}]
-  set pieces [expr {max(1, int(ceil($span / $trunk_step)))}]
-  for {set k 1} {$k < $pieces} {incr k} {
-    lappend trunk_x [expr {$previous + $span * $k / $pieces}]
-  }
-  if {$buffer ne [lindex $tap_buffers end]} {
-    dict set tap_at [llength $trunk_x] $buffer
-    lappend trunk_x $x
-  }
-  set previous $x
-}
-set loads [list [lindex $tap_buffers end]/A]
-for {set i [expr {[llength $trunk_x] - 1}]} {$i >= 0} {incr i -1} {
+# The trunk is a binary tree along the spine's centre line. Each branch
+# point sits midway across the taps that it feeds, so that every tap is
+# about as far from the pin as the easternmost, and few delay buffers are
+# needed to balance them. A serial trunk with taps off it needed up to 28
+# delay buffers at the head, which put 850 ps of latency on every register
+# and 5% derates on all of it. A repeater goes into every stretch longer
+# than the step.
+set trunk_cell BUFx16f_ASAP7_75t_R
+set trunk_step 100.0
+set trunk_count 0
+proc trunk_buffer {loads x} {
+  global clock_net trunk_cell centre_y trunk_count
+  set name clk_trunk_$trunk_count
+  incr trunk_count
   set buffer [insert_buffer -buffer_cell $trunk_cell -net $clock_net -load_pins [get_pins $loads] \
-    -location [list [lindex $trunk_x $i] $centre_y] -buffer_name clk_trunk_$i -net_name clk_trunk_$i]
-  set loads [list [get_full_name $buffer]/A]
-  if {[dict exists $tap_at $i]} {
-    lappend loads [dict get $tap_at $i]/A
-  }
+    -location [list $x $centre_y] -buffer_name $name -net_name $name]
+  return [get_full_name $buffer]
 }
-stage_note "clock tree: trunk of [llength $trunk_x] buffers"
+
+# Drive loads at x_load from a point at x_drive, with repeaters on the way
+proc trunk_stretch {loads x_load x_drive} {
+  set span [expr {$x_load - $x_drive}]
+  set pieces [expr {max(1, int(ceil(abs($span) / $::trunk_step)))}]
+  for {set k [expr {$pieces - 1}]} {$k >= 1} {incr k -1} {
+    set buffer [trunk_buffer $loads [expr {$x_drive + $span * $k / $pieces}]]
+    set loads [list $buffer/A]
+  }
+  return $loads
+}
+
+# Build the branch over a run of taps, sorted west to east, and give its
+# input pin and place
+proc trunk_branch {buffers xs} {
+  if {[llength $buffers] == 1} {
+    return [list [list [lindex $buffers 0]/A] [lindex $xs 0]]
+  }
+  set half [expr {([llength $buffers] + 1) / 2}]
+  set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0}]
+  set loads {}
+  foreach part [list [lrange $buffers 0 $half-1] [lrange $buffers $half end]] \
+    positions [list [lrange $xs 0 $half-1] [lrange $xs $half end]] {
+    lassign [trunk_branch $part $positions] pins x_part
+    lappend loads {*}[trunk_stretch $pins $x_part $x]
+  }
+  set buffer [trunk_buffer $loads $x]
+  return [list [list $buffer/A] $x]
+}
+lassign [trunk_branch $tap_buffers $tap_x] root_pins root_x
+set pin_x 2.0
+trunk_buffer [trunk_stretch $root_pins $root_x $pin_x] $pin_x
+stage_note "clock tree: trunk of $trunk_count buffers, root at x $root_x um"
+
+# Route the trunk wide
+# Double width and spacing halve the trunk's wire resistance, and keep
+# repair from buffering its long stretches.
+create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M5:M7 *2}
+set trunk_nets [lmap net [$block getNets] {
+  if {![string match clk_trunk_* [$net getName]] && [$net getName] ne [get_full_name $clock_net]} continue
+  $net getName
+}]
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net $net
+}
+
+# Feed the tile pins a trunk stage early
+# A tile's registers lie about 180 ps behind its clock pin. Fed from its
+# column's tap, the tree builder held the spine registers back by as much,
+# eight levels deep. A tile tap on the net that drives the column tap's own
+# trunk buffer gives the pins that lead, and the spine registers get a
+# shallow tree.
+set tile_tap_names {}
+set tile_tap_buffers {}
+set tile_tap_x {}
+foreach name $tap_names buffer $tap_buffers x $tap_x {
+  if {![dict exists $tile_pins $name]} {
+    continue
+  }
+  set feeder [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $buffer/A]] \
+    -filter "direction == output"]]
+  set upstream [get_nets -of_objects [get_pins [get_full_name $feeder]/A]]
+  set pins [get_pins [dict get $tile_pins $name]]
+  foreach pin $pins {
+    disconnect_pin $clock_net $pin
+    connect_pin $upstream $pin
+  }
+  set tile_tap [insert_buffer -buffer_cell $tap_cell -net $upstream -load_pins $pins \
+    -location [list $x $centre_y] -buffer_name clk_tile_tap_$name -net_name clk_tile_tap_$name]
+  lappend tile_tap_names tile_$name
+  lappend tile_tap_buffers [get_full_name $tile_tap]
+  lappend tile_tap_x $x
+  stage_note "clock tree: tile tap $name on [get_full_name $upstream] ahead of [get_full_name $feeder]"
+}
+
+# Read the tiles' insertion delay
+# Each corner's view gives the earliest and latest register behind the
+# clock pin, and a tile tap is balanced on their midpoint.
+proc tile_insertion {corner} {
+  set view [open $::tile_views/trace_tile_$corner.lib]
+  set text [read $view]
+  close $view
+  set ends {}
+  foreach kind {min max} {
+    if {![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(\\w+\\) .\\s*values\\(\"(\[0-9.\]+)" \
+      $text -> first]} {
+      error "clock tree: no $kind clock tree path in the tile's $corner view"
+    }
+    lappend ends $first
+  }
+  expr {([lindex $ends 0] + [lindex $ends 1]) / 2.0}
+}
+set tile_slow [tile_insertion SS]
+set tile_fast [tile_insertion FF]
+stage_note [format "clock tree: tile insertion %.1f ps slow, %.1f ps fast" $tile_slow $tile_fast]
 
 # Build the trees below the taps, and the test clock's small tree in the
 # head
@@ -148,6 +249,19 @@ proc tap_arrivals {} {
       }
       set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
       dict lappend arrivals $tap [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+    }
+  }
+  foreach net [$::block getNets] {
+    if {![regexp {^clk_tile_tap_(column_[0-3])} [$net getName] -> tap]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT" || [[[$iterm getInst] getMaster] getName] ne "trace_tile"} {
+        continue
+      }
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      dict lappend arrivals tile_$tap [list [expr {[get_property $pin arrival_max_rise] + $::tile_slow}] \
+        [expr {[get_property $pin arrival_min_rise] + $::tile_fast}]]
     }
   }
   set means [dict create]
@@ -189,7 +303,8 @@ set fast_target [tcl::mathfunc::max {*}[lmap value [dict values $means] { lindex
 dict for {tap mean} $means {
   stage_note [format "clock tree: tap %s mean register arrival %.1f ps slow, %.1f ps fast, as built" $tap {*}$mean]
 }
-foreach name $tap_names buffer $tap_buffers x $tap_x {
+foreach name [concat $tap_names $tile_tap_names] buffer [concat $tap_buffers $tile_tap_buffers] \
+  x [concat $tap_x $tile_tap_x] {
   set added 0
   while {$added < 40} {
     set before [tap_gap $means $name]
@@ -210,7 +325,8 @@ foreach name $tap_names buffer $tap_buffers x $tap_x {
 stage_note [format "clock tree: targets %.1f ps slow, %.1f ps fast" $slow_target $fast_target]
 
 # Keep the trunk, taps and delays as built through repair
-set_dont_touch [get_cells [concat $tap_buffers clk_trunk_* clk_delay_*]]
+set_dont_touch [get_cells [concat $tap_buffers $tile_tap_buffers clk_trunk_* clk_delay_*]]
+set_dont_touch [get_nets $trunk_nets]
 
 # Hang each SRAM on the leaf net of the nearest register
 set registers {}
