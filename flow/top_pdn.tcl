@@ -23,14 +23,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Strap positions
 # M9 and M8 straps come in VDD and VSS pairs, one pair centred on every bump
-# column (M9) and row (M8) and three more between, so that each pad lands
-# on both straps of its pair and the current spreads at a quarter of the
-# bump pitch. A pair is two 1.6 um straps 1.6 um apart, and pdngen counts
-# the offset to the centre of the pair's first strap.
+# column (M9) and row (M8) and seven more between, so that each pad lands
+# on both straps of its pair and the current spreads at an eighth of the
+# bump pitch. A pair is two 1.6 um straps 1.2 um apart, and pdngen counts
+# the offset to the centre of the pair's first strap. Pairs at a quarter
+# of the bump pitch left the head, which draws far more current than the
+# tiles, 6 mV of drop across the M8 and M9 spread alone.
 set pair_width 1.6
-set pair_pitch [expr {$bump_pitch / 4}]
+set pair_spacing 1.2
+set pair_pitch [expr {$bump_pitch / 8}]
 proc pair_offset {first_line origin} {
-  set first [expr {$first_line - $::pair_width - $origin}]
+  set first [expr {$first_line - ($::pair_width + $::pair_spacing) / 2 - $origin}]
   expr {$first - floor($first / $::pair_pitch) * $::pair_pitch}
 }
 set m9_offset [pair_offset [lindex [bump_lines $die_w] 0] $core_x0]
@@ -48,9 +51,9 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 2.7 -offset 0.4 -extend_to_boundary
-add_pdn_stripe -grid top -layer M8 -width $pair_width -spacing $pair_width -pitch $pair_pitch \
+add_pdn_stripe -grid top -layer M8 -width $pair_width -spacing $pair_spacing -pitch $pair_pitch \
   -offset $m8_offset -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width $pair_width -spacing $pair_width -pitch $pair_pitch \
+add_pdn_stripe -grid top -layer M9 -width $pair_width -spacing $pair_spacing -pitch $pair_pitch \
   -offset $m9_offset -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -78,10 +81,6 @@ define_pdn_grid -name srams -macro -cells {fakeram7_256x256 fakeram7_256x32} -vo
 add_pdn_connect -grid srams -layers {M4 M5}
 
 pdngen
-
-# Bump feed points for the drop analysis
-write_power_sources $results/power_sources.toml $block $die_w $die_h
-stage_note "bump feed points written to $results/power_sources.toml"
 
 write_def $results/2_pdn.def
 stage_note "power grid written to $results/2_pdn.def"
