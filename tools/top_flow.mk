@@ -151,7 +151,8 @@ define top_route_stage
 endef
 
 # Clock tree: trunk, taps, balance, SRAMs on the register tree
-$(TOP_BUILD)/4_1_cts.odb: flow/top_cts.tcl $(TOP_ROUTE_SCRIPTS) $(TOP_BUILD)/3_3_detailed_place.def
+$(TOP_BUILD)/4_1_cts.odb: flow/top_cts.tcl $(TOP_ROUTE_SCRIPTS) $(TOP_BUILD)/3_3_detailed_place.def \
+  $(foreach corner,$(TOP_CORNERS),$(TOP_TILE_VIEW_DIR)/trace_tile_$(corner).lib)
 	$(call top_route_stage,flow/top_cts.tcl,cts)
 
 # Setup and hold repair at SS and FF on the built tree
@@ -196,8 +197,9 @@ doc/images/trace_router.png: $(TOP_BUILD)/final.def flow/top_route_picture.tcl
 
 top-route-picture: doc/images/trace_router.png
 
-# Bump feed points for the sign-off drop analysis, as the grid step wrote them
-signoff/trace_router.bumps.toml: $(TOP_BUILD)/2_pdn.def
+# Bump feed points for the sign-off drop analysis, read from the grid as built
+signoff/trace_router.bumps.toml: $(TOP_BUILD)/2_pdn.def flow/top_power_sources.tcl flow/top_bumps.tcl
+	$(call top_layout,flow/top_power_sources.tcl,power_sources)
 	@cp $(TOP_BUILD)/power_sources.toml $@
 
 top-power-sources: signoff/trace_router.bumps.toml
