@@ -6,6 +6,7 @@ include tools/flow.mk
 include tools/top_flow.mk
 include scripts/checks.mk
 include scripts/flat.mk
+include scripts/ir.mk
 
 .PHONY: test test-model test-engine test-tile test-spine test-bist test-smoke test-rules
 
@@ -63,3 +64,26 @@ test-rules:
 	    $(call SIM_PARAM,ENGINES,$$engines) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	  grep 'route cycles' $$log; tail -1 $$log; \
 	done
+
+# Both levels from the sources to GDS, the whole sign-off of each, and the
+# project's own checks on the final layouts. Sign-off runs one level at a
+# time; every step runs even when an earlier one fails, and the target
+# fails if any did.
+.PHONY: signoff layouts own-checks
+SIGNOFF_THREADS ?= 8
+
+layouts: tile-layout top-layout
+
+own-checks: checks checks-test flat-timing flat-timing-test bist-gate bist-gate-test tile-feeds tile-ir-feeds
+
+signoff: layouts
+	@mkdir -p $(BUILD)/signoff
+	@failed=""; \
+	for level in trace_tile trace_router; do \
+	  echo "== sign-off: $$level"; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$$level \
+	    > $(BUILD)/signoff/$$level.log 2>&1 || failed="$$failed $$level"; \
+	  grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF' $(BUILD)/signoff/$$level.log; \
+	done; \
+	$(MAKE) --no-print-directory -k own-checks ir-maps || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi

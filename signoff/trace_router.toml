@@ -1,11 +1,11 @@
 include = ["signoff/trace_router.limits.toml", "signoff/trace_router.bumps.toml"]
 design = "designs/trace_router.json"
 
-# Routed, filled top
+# Routed, filled top, from the build folder or a copy of it (-D top_build=...)
 [files]
-synth = "build/trace_router/synth/synth.v"
-def = "build/trace_router/final.def"
-gds = "build/trace_router/final.gds"
+synth = "$top_build/synth/synth.v"
+def = "$top_build/final.def"
+gds = "$top_build/final.gds"
 
 [[macro]]
 name = "fakeram7_256x256"
@@ -19,6 +19,7 @@ model = ["tb/models/fakeram7_256x32.v"]
 # that the top's flow takes from the placed tile (-D tile_views=...)
 [vars]
 tile_views = "build/trace_tile/views"
+top_build = "build/trace_router"
 
 [[macro]]
 name = "trace_tile"
