@@ -417,6 +417,23 @@ reset ends.
 With ``test_mode`` high, ``reset_sync`` passes ``rst_n`` straight through, so
 that scan controls the reset.
 
+The ``clk_core`` tree starts at the west pin on the spine's centre line.
+Its trunk is a binary tree over six taps (the store zone, the table-step
+zone and the four tile columns), each branch point midway across the taps
+that it feeds, so every tap lies about as far from the pin as the
+easternmost.
+The trunk runs on double-width, double-spacing wires with a BUFx16f at
+least every 100 um.
+A tile's registers lie about 180 ps (SS) behind its clock pin, so each
+column's two tile pins hang on their own tap one trunk stage ahead of the
+column tap, and the spine registers need only a shallow tree.
+Delay buffers in front of the early taps bring every tap's mean register
+arrival, a tile's pins counted with their insertion delay, to that of the
+latest at SS and FF.
+The SRAM clock pins hang on the leaf net of the nearest register, and
+``tck`` has a small tree of its own in the head.
+The latency at the registers is about 640 ps at SS.
+
 Scan and test
 -------------
 
@@ -445,6 +462,10 @@ so each hop spans one tile column, and the top's segment ends each chain in a
 rising-edge flop beside the port.
 Clock gates pass the clock while ``scan_en`` is high, and the SRAMs are held
 disabled in shift mode.
+In func and mbist the hops into the tiles are false paths: with ``scan_en``
+low a tile's ``scan_in`` reaches no register and no output, which the tile's
+equivalence proof against an RTL that never reads ``scan_in`` shows.
+Shift mode times them.
 The scan ports stand in the RTL, with the tile's ``scan_out`` tied low, so
 that the hardened views and the RTL have the same ports.
 
@@ -641,7 +662,20 @@ the routed area and the flow is run again.
 
 The tile's power grid has M1 rails doubled on M2, vertical M5 straps at a
 5.4 um pitch that carry the current, and four pairs of horizontal M6 straps
-spread over its height that form its power pins.
+at an 8.64 um pitch, centred in its core height with 4.5 um above and below,
+that form its power pins.
 The top adds M5 straps at 2.7 um, sparse M6 straps in the spine, M7 straps at
-2.7 um, and pairs of 1.6 um M8 and M9 straps every 12.5 um, one pair centred
+2.7 um, and pairs of 1.6 um M8 and M9 straps every 6.25 um, one pair centred
 on each bump row and column of the 50 um grid.
+Each bump feeds every strap of its net that lies wholly under its 16 um
+pad.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``32616af``, the last change to ``rtl/``.
+That change drives the reply stream from one output register loaded by
+registered pointers, because the first routed top failed setup at SS from
+``pkt_out_tready`` into the reply queue's beat registers.
+Any later change to the RTL needs a reason from a report, a review or a
+failing test, and is recorded with it.
