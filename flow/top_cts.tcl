@@ -328,7 +328,11 @@ stage_note [format "clock tree: targets %.1f ps slow, %.1f ps fast" $slow_target
 set_dont_touch [get_cells [concat $tap_buffers $tile_tap_buffers clk_trunk_* clk_delay_*]]
 set_dont_touch [get_nets $trunk_nets]
 
-# Hang each SRAM on the leaf net of the nearest register
+# Give each SRAM a leaf buffer of its own
+# The SRAM's clock pin goes on a buffer beside the leaf buffer of the
+# nearest register, fed from the same net, so that it arrives with that
+# register. Hung on the leaf net itself, the SRAMs' pins slowed the clock
+# edge at the registers there to 78 ps at TT, against a limit of 60 ps.
 set registers {}
 foreach net [$block getNets] {
   if {![string match clknet_*clk_tap_* [$net getName]]} {
@@ -352,10 +356,17 @@ foreach sram $srams {
       set best $iterm
     }
   }
-  set leaf [[$best getNet] getName]
-  connect_pin [get_nets $leaf] [get_pins $sram/clk]
-  stage_note "clock tree: $sram/clk on $leaf beside [[$best getInst] getName]"
+  set leaf_buffer [[[$best getNet] getFirstOutput] getInst]
+  set feed [get_nets -of_objects [get_pins [$leaf_buffer getName]/A]]
+  connect_pin $feed [get_pins $sram/clk]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  set sram_buffer [insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -net $feed \
+    -load_pins [get_pins $sram/clk] -location [list $x $y] -buffer_name clk_sram -net_name clk_sram]
+  lappend tap_buffers [get_full_name $sram_buffer]
+  stage_note "clock tree: $sram/clk on [get_full_name $sram_buffer], beside [$leaf_buffer getName] of [[$best getInst] getName]"
 }
+set_dont_touch [get_cells clk_sram*]
 
 # Legalize the tree's buffers
 detailed_placement
