@@ -17,6 +17,7 @@ TILE_FINAL_GDS = $(BUILD)/trace_tile/final.gds
 TOP_PLACED_NETLIST = $(BUILD)/trace_router/3_3_detailed_place.v
 TOP_FINAL_NETLIST ?= $(BUILD)/trace_router/final.v
 TOP_PLACED_DEF = $(BUILD)/trace_router/3_3_detailed_place.def
+TOP_FINAL_DEF ?= $(BUILD)/trace_router/final.def
 TARGETS_TILE_LEF ?= $(TOP_TILE_LEF)
 LATENCY_BLOCK_SIZE ?= --lanes-per-block 64 --inputs-per-block 256
 
@@ -148,9 +149,9 @@ define targets_run
 	  $(LATENCY_BLOCK_SIZE) $(5) $(4))
 endef
 
-targets: $(TILE_FINAL_DEF) $(TILE_FINAL_GDS) $(TOP_PLACED_DEF) $(TILE_FINAL_NETLIST) $(TOP_PLACED_NETLIST)
-	@echo "== layout targets: routed tile, placed top, lane latency"
-	$(call targets_run,$(TILE_FINAL_DEF),$(TILE_FINAL_GDS),$(TOP_PLACED_DEF),$(TILE_FINAL_NETLIST),$(TOP_PLACED_NETLIST))
+targets: $(TILE_FINAL_DEF) $(TILE_FINAL_GDS) $(TOP_FINAL_DEF) $(TILE_FINAL_NETLIST) $(TOP_FINAL_NETLIST)
+	@echo "== layout targets: routed tile, routed top, lane latency"
+	$(call targets_run,$(TILE_FINAL_DEF),$(TILE_FINAL_GDS),$(TOP_FINAL_DEF),$(TILE_FINAL_NETLIST),$(TOP_FINAL_NETLIST))
 	@failed=$$(grep -L '^0$$' $(CHECKS_BUILD)/targets/*.status | xargs -r -n 1 basename | sed 's/.status//'); \
 	  if [ -n "$$failed" ]; then echo "targets: failed:" $$failed; exit 1; fi
 	@echo "targets: all met"
