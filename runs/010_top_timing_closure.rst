@@ -92,15 +92,23 @@ record 009's third pass read -121.5 ps in the layout's own mode.
      -
      -
      - 1.125% / 0.981%
-   * - 4: as 3, hold trimmed (final, on the new tile)
+   * - 4: as 3, hold trimmed, on the new tile
      - 635 ps
      - 27.5 ps
      - 26.1 ps
      - 3.8 ps at FF
-     - see below
+     - 1.115% / 0.971% (tile power left out)
+   * - 5: as 4, SRAM clock buffers (final)
+     - 635 ps
+     -
+     - 31.9 ps
+     - 3.7 ps at FF
+     - 1.13% / 0.98%
 
 Pass 3's drop was read while the tile was being rebuilt, so it is an
-estimate of the grid change alone. Sign-off of pass 4 read::
+estimate of the grid change alone. Pass 4's drop left the tiles' own power
+out, because the tile's run was not yet in sign-off's default folder.
+Sign-off of pass 4 read::
 
     PASS  power        4 of 4 items passed
     PASS  electrical   (19 of 20; the one failure was the stale pending row)
@@ -110,6 +118,32 @@ with setup at SS of 26.1 ps in func and mbist and 292.5 ps in shift, and
 hold of 3.8 ps at FF, 4.8 ps at TT and 9.5 ps at SS. Flat timing
 (``make flat-timing``, the eight tiles as routed netlists) read 25.1 ps of
 setup at SS and 4.6 ps of hold at FF.
+
+Whole sign-off
+--------------
+
+Two more findings of a first whole run on an earlier pass were fixed before
+the final one: sign-off's clocks check read 78 ps of clock-pin slew at TT
+(limit 60 ps) on the leaf nets that the SRAM clock pins hung on, so each
+SRAM got a leaf buffer of its own, and the crossings check found the top's
+crossings unlisted, so they were listed with their schemes and reasons. The
+final whole run (``signoff run signoff/trace_router.toml --record`` at
+commit ``435f523``, on the tile whose own whole run passed) read::
+
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  slack        63 of 63 items passed
+    PASS  clocks       24 of 24 items passed
+    PASS  ir           2 of 2 items passed
+    SIGNOFF PASS trace_router: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+with setup 31.9 ps at SS, hold 3.7 ps at FF, a clock latency of 531 ps at
+SS and 31 ps of skew, 36.1 ps of clock-pin slew at TT, port-register skew
+of 18.8 ps against 47.2 ps, and a drop of 1.13% on VSS and 0.98% on VDD at
+122.8 mW. The run took 70 minutes on 8 threads. The deck (164 windows)
+ended 55 minutes in, and the timing audits, one for each mode at SS, 64
+minutes in.
 
 What was tried and dropped
 --------------------------

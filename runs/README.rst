@@ -92,5 +92,22 @@ Area is the cell area with taps, and its share of the core.
      - 0 router, deck not run
      - 48,339 um2 with the macros, 65% (flow)
 
+   * - 010 top timing closure, whole sign-off
+     - top GDS, whole sign-off (PASS)
+     - 31.9 ps
+     - 0
+     - 3.7 ps at FF
+     - 0
+     - 0, 0
+     - 7,027 um2 of cells beside 40,795 um2 of macros, 64.4%
+   * - 011 tile feed patterns, whole sign-off
+     - tile GDS, whole sign-off (PASS)
+     - 46.8 ps
+     - 0
+     - 12.6 ps
+     - 0
+     - 0, 0
+     - 1,962 um2, 50.6%
+
 ``signoff.csv`` holds the figures that sign-off's record check compares
 with later runs. Renew it with ``--record`` after a change that moves them.

@@ -21,39 +21,50 @@ record of each run that decided something.
 
 ## Status
 
-The design is **not signed off**. The tile passes sign-off; the top is
-routed to GDS but misses setup, the static drop and one port buffer, and
-its whole sign-off run has not been made. The RTL is not frozen.
+Both levels pass sign-off. The tile and the top are routed to GDS, and the
+whole sign-off run of each says SIGNOFF PASS. The project's own checks
+(scan shift, BIST and reset simulations, flat timing, the tile's drop at
+every feed pattern and the layout targets) pass on the same layouts.
 
 | Level | Sign-off | Run |
 |---|---|---|
-| `trace_tile` | SIGNOFF PASS (27 checks passed, 7 not applicable) | whole run on the routed tile, record 008 |
-| `trace_router` | open: timing and layout groups run, setup, drop and a port buffer fail; decks, gate simulation, equivalence and crossings not run | record 009 |
+| `trace_tile` | SIGNOFF PASS (26 checks passed, 8 not applicable) | whole run with `--record` on the layout of commit `d50fedb`, record 011 |
+| `trace_router` | SIGNOFF PASS (29 checks passed, 5 not applicable) | whole run with `--record` at commit `435f523`, record 010 |
 
-Targets against measured results. The tile's and the bench's figures come
-from the tile's whole sign-off at commit `3fe4061`, the top's from its
-sign-off of the timing and layout groups at commit `7c93628`, and the
-remaining figures from `make targets` on those layouts.
+The RTL is frozen at commit `32616af`. Later RTL changes need a reason
+from a report, a review or a failing test (see the plan's section on the
+RTL freeze).
+
+Targets against measured results. The tile's figures come from its whole
+sign-off run on the layout of commit `d50fedb`, the top's and the bench's
+from the top's whole sign-off run at commit `435f523` (the same tile), and
+the remaining figures from the project's own checks on those layouts
+(`make targets`, `make flat-timing`, `make tile-ir-feeds`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Processor output to trace lane | at most 13 cycles, equal on every lane | 6 cycles, spread 0 | bench `workload` (sign-off bench check) |
+| Processor output to trace lane | at most 13 cycles, equal on every lane | 6 cycles, spread 0; every lane 6 registers deep in the netlists | bench `workload`; `make targets` |
 | Route-engine table step | one a cycle | 14,336 cycles for 14,336 steps | bench `workload` |
-| Full swap, cycles times engines | at most 22,000 | 8,595 x 2 = 17,190 | bench `workload` |
-| Swap at 1, 3, 4 engines | 21,000/`ENGINES` | 17,167, 6,454, 4,316 | `tests/engines`, `make test-rules` |
-| Static drop, tile | 0.6% at workload power | 0.585% (VSS), 0.533% (VDD) | tile sign-off, record 008 |
-| Static drop, top | 1.8% at workload power | 1.889% (VSS), 1.821% (VDD): **missed** | top sign-off, record 009 |
-| Tile utilization, routed | 50% | 50.5% | tile sign-off, record 008 |
-| Channels between tiles | at most 10 um | 5.778 um | `make targets` on the placed top |
+| Full swap, cycles times engines | at most 22,000 | 8,596 x 2 = 17,192 | bench `workload` |
+| Swap at 1, 3, 4 engines | 21,000/`ENGINES` | 17,168, 6,455, 4,317 | `tests/engines/run.sh` |
+| Static drop, tile | 0.6% at workload power | 0.552% (VSS), 0.478% (VDD); at the four feed patterns of the top at most 0.573% (VSS) | tile sign-off; `make tile-ir-feeds`, record 011 |
+| Static drop, top | 1.8% at workload power | 1.13% (VSS), 0.98% (VDD) | top sign-off, record 010 |
+| Tile utilization, routed | 50% | 50.6% | `make targets` |
+| Channels between tiles | at most 10 um | 5.778 um | `make targets` on the routed top |
 | SLVT share | at most 35% at each level | 0% at both | `make targets` |
-| Setup and hold, tile, every mode and corner | not negative | setup 47.5 ps, hold 14.8 ps | tile sign-off |
-| Setup and hold, top | not negative | setup -114.3 ps at SS: **missed**; hold 1.6 ps | top sign-off, record 009 |
-| Keep-outs | no cells, no metal below M8 | clear at both levels | `make targets` |
-| Cells | tile 26,000, top 15,000 (estimates) | tile 8,240 synthesized, 12,430 routed; top 31,265 synthesized | sign-off size and placement |
+| Setup and hold, tile, every mode and corner | not negative | setup 46.8 ps, hold 12.6 ps | tile sign-off |
+| Setup and hold, top, every mode and corner | not negative | setup 31.9 ps (SS, func and mbist), hold 3.7 ps (FF) | top sign-off, record 010 |
+| Setup and hold, flat across the hierarchy | not negative | setup 29.6 ps (SS), hold 4.4 ps (FF) | `make flat-timing` |
+| Keep-outs | no cells, no metal below M8 | clear at both levels | `make targets` (tile GDS and DEF, routed top DEF) |
+| Clock-pin slew | 60 ps at TT (sign-off's clocks check) | top 36.1 ps | top sign-off |
+| Cells | tile 26,000, top 15,000 (estimates) | tile 8,240 synthesized; top 31,275 synthesized (locked plan 30,000, bound 45,000) | sign-off size check |
 
 The cell estimates of the specification are far above what the function
 needs. The plan's section on sizes records the measured sizes and the
-reason for keeping two engines; no logic was added to reach a figure.
+reason for keeping two engines; no logic was added to reach a figure. The
+SDC sets no `set_max_transition -clock_path`, so the project's own
+clock-path slew check does not apply; sign-off's clocks check holds the
+clock pins to 60 ps at TT.
 
 Open items stand in [signoff/pending](signoff/pending), each with its
 figure.
@@ -79,8 +90,18 @@ placement with its timing report, floorplan and scan checks, the
 equivalence proof of its placed netlist and its early sign-off, and the
 top's flow through placement with its scan chain check and early sign-off.
 
-Other targets: `make tile-layout tile-views` takes the tile to GDS and its
-views, `make top-layout` the top, `make checks` runs the project's own
-checks (scan shift simulation through every chain, the four-state reset
-simulation and the layout targets), and `signoff run signoff/NAME.toml`
-runs the whole sign-off of a level. Build output goes to `build/`.
+Other targets: `make tile-layout` takes the tile to GDS and its views,
+`make top-layout` the top, and `make signoff` rebuilds both levels from the
+sources to GDS, runs the whole sign-off of the tile and then of the top,
+and runs the project's own checks. The own checks are `make checks` (scan
+shift through every chain of both final netlists, BIST of all six SRAMs
+through the TAP on the final top netlist, the four-state reset simulation
+and the layout targets), `make flat-timing` (the top with its eight tiles
+as routed netlists, every mode at SS and FF), `make tile-ir-feeds` (the
+tile's drop at each pattern of the top's feed points) and `make ir-maps`
+(the pictures below). Each has a `-test` target, or a fault test inside
+`checks-test`, that must see it fail on a planted fault. `signoff run
+signoff/NAME.toml` runs the whole sign-off of one level. Build output goes
+to `build/`.
+
+![Peak-workload static drop of the top](doc/images/trace_router_ir.png)
