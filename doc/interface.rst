@@ -372,7 +372,8 @@ The active settings in the tiles, and so the trace lanes, are unaffected.
 The start bit must fall and rise again to request another run.
 A falling start bit aborts a run, or a request that waits, and clears done and
 fail.
-A start bit above the last SRAM number requests nothing.
+A start bit with an SRAM number above the last SRAM (5 with two engines)
+requests nothing.
 
 Test access port
 ----------------
@@ -403,8 +404,9 @@ Test-Logic-Reset loads IDCODE.
 Data and instruction registers shift towards bit 0: ``tdi`` enters at the
 most significant bit and bit 0 leaves on ``tdo``, so the least significant bit
 comes out first.
-MBIST_CTRL takes its new value at Update-DR and reads back its value at
-Capture-DR.
+MBIST_CTRL takes its new value on the rising ``tck`` edge that leaves
+Update-DR, not on the falling edge within it as IEEE 1149.1 has it, and
+reads back its value at Capture-DR. No port shows the difference.
 MBIST_STATUS is loaded at Capture-DR.
 Done, fail and the SRAM number of the run read 0 until a run ends, and fail is
 stable whenever done is 1.
