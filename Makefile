@@ -72,7 +72,11 @@ test-rules:
 .PHONY: signoff layouts own-checks
 SIGNOFF_THREADS ?= 8
 
-layouts: tile-layout top-layout
+# The top takes the routed tile's views only once they exist when make
+# reads the flow, so each level is built by a make of its own.
+layouts:
+	@$(MAKE) --no-print-directory tile-layout
+	@$(MAKE) --no-print-directory top-layout
 
 own-checks: checks checks-test flat-timing flat-timing-test bist-gate bist-gate-test tile-feeds tile-ir-feeds
 
