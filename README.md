@@ -66,8 +66,21 @@ SDC sets no `set_max_transition -clock_path`, so the project's own
 clock-path slew check does not apply; sign-off's clocks check holds the
 clock pins to 60 ps at TT.
 
-Open items stand in [signoff/pending](signoff/pending), each with its
-figure.
+Nothing stands in [signoff/pending](signoff/pending). These weaknesses
+are known and left as they are:
+
+* The top's hold margin is thin: 3.7 ps at FF in sign-off and 4.4 ps flat.
+  The flow repairs hold at SS and FF with a 5 ps margin.
+* The locked planned size of the top (30,000 cells) is below the 31,275
+  cells that it synthesizes to; sign-off's bound is 45,000.
+* Flat timing uses the layout tool's own extraction, which agrees with
+  sign-off's within a few picoseconds at SS and FF, the corners that it
+  runs. At TT it read 23 ps less hold than sign-off's parasitics on the
+  same layout, which was not traced further.
+* Verilator, given the kit's Verilog cell models, fails BIST on the final
+  top netlist, apparently through a zero-delay race in the deep clock
+  tree. Sign-off's gate simulation passes, and the project's BIST check
+  runs on the other simulator.
 
 ## Using the repository
 
@@ -85,7 +98,7 @@ make ci
 ```
 
 It runs the unit tests (`make test`), sign-off's source checks of both
-levels (lock, design, bench, mutants, goals), the tile's flow through
+levels (lock, design, bench, coverage, mutants, goals), the tile's flow through
 placement with its timing report, floorplan and scan checks, the
 equivalence proof of its placed netlist and its early sign-off, and the
 top's flow through placement with its scan chain check and early sign-off.
@@ -98,10 +111,11 @@ shift through every chain of both final netlists, BIST of all six SRAMs
 through the TAP on the final top netlist, the four-state reset simulation
 and the layout targets), `make flat-timing` (the top with its eight tiles
 as routed netlists, every mode at SS and FF), `make tile-ir-feeds` (the
-tile's drop at each pattern of the top's feed points) and `make ir-maps`
-(the pictures below). Each has a `-test` target, or a fault test inside
-`checks-test`, that must see it fail on a planted fault. `signoff run
-signoff/NAME.toml` runs the whole sign-off of one level. Build output goes
-to `build/`.
+tile's drop at each pattern of the top's feed points, as sign-off runs)
+and `make ir-maps` (the picture below and
+[its tile twin](doc/images/trace_tile_ir.png)). `make checks-test` and
+`make flat-timing-test` must see the checks fail on planted faults.
+`signoff run signoff/NAME.toml` runs the whole sign-off of one level.
+Build output goes to `build/`.
 
 ![Peak-workload static drop of the top](doc/images/trace_router_ir.png)
