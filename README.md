@@ -25,6 +25,10 @@ Both levels pass sign-off. The tile and the top are routed to GDS, and the
 whole sign-off run of each says SIGNOFF PASS. The project's own checks
 (scan shift, BIST and reset simulations, flat timing, the tile's drop at
 every feed pattern and the layout targets) pass on the same layouts.
+`make signoff` on a clean clone at commit `84f3bcf` rebuilt both layouts
+bit for bit, passed both whole sign-off runs (the record check matching
+the recorded figures) and every own check with its fault tests, in 105
+minutes.
 
 | Level | Sign-off | Run |
 |---|---|---|
