@@ -36,9 +36,12 @@ test-spine:
 test: test-model test-engine test-tile test-spine test-bist test-smoke test-rules
 
 # Sign-off's checks on the sources of each level: lock, design, bench,
-# coverage, mutants and the goals that the bench's figures measure
+# coverage and mutants, and at the top the goals that the bench's figures
+# measure. The tile's only goal is its outline, which the placement check
+# measures, so only the whole run judges it.
 .PHONY: front-tile front-top top-early ci
-SIGNOFF_FRONT ?= lock,design,bench,coverage,mutants,goals
+SIGNOFF_FRONT ?= lock,design,bench,coverage,mutants
+SIGNOFF_FRONT_TOP ?= $(SIGNOFF_FRONT),goals
 
 front-tile:
 	@echo "== sign-off front checks: trace_tile"
@@ -46,7 +49,7 @@ front-tile:
 
 front-top:
 	@echo "== sign-off front checks: trace_router"
-	signoff run signoff/trace_router.toml --only $(SIGNOFF_FRONT) --out $(BUILD)/signoff/trace_router.front
+	signoff run signoff/trace_router.toml --only $(SIGNOFF_FRONT_TOP) --out $(BUILD)/signoff/trace_router.front
 
 # Everything that CI runs
 ci: test front-tile front-top tile-flow top-flow top-early
