@@ -19,9 +19,10 @@ SRAM::
     bist gate: failed SRAMs: 0 1 2 3 4 5
 
 The build takes 26 minutes and the run 30 seconds. The result is the same
-with every start value tried (all zero, and random values from the
-default seed and from seeds 7 and 123), so X start values play no part. The bench file, its plusargs and the SRAM
-models are the same files in both simulators. The top from before each SRAM
+with every start value tried (all zero, and random values from the default
+seed and from seeds 7 and 123), so X start values play no part. The bench
+file, its plusargs and the SRAM models are the same files in both
+simulators. The top from before each SRAM
 got a clock buffer of its own (md5 ``5a63c6c0``), whose SRAMs sat on a
 register leaf net, fails in the same way, so the clock tree's shape is not
 the cause either.
@@ -105,8 +106,8 @@ result. Verilator's generated C++ shows why:
   SRAM wake on the same root clock edge, at any depth of the tree.
 * It splits the SRAM model's clocked block and reads ``ce_in`` straight from
   the register's output net, with the inverter inlined. In the generated
-  order the register's process runs before it, so the read part of the SRAM sees
-  ``ce`` from after the edge and drops the read.
+  order the register's process runs before it, so the read part of the SRAM
+  sees ``ce`` from after the edge and drops the read.
 
 Which pins are read this way depends on how Verilator inlines each net, so
 any edit to the bench or the models can reorder it. A copy of the SRAM model
