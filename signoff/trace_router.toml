@@ -27,10 +27,14 @@ lef = "$tile_views/trace_tile.lef"
 gds = "build/trace_tile/final.gds"
 lib = { slow = "$tile_views/trace_tile_SS.lib", typical = "$tile_views/trace_tile_TT.lib", fast = "$tile_views/trace_tile_FF.lib" }
 
-# The workload run gives the activity. The drop is judged from the bump
-# sites that the grid step writes (signoff/trace_router.bumps.toml).
+# The workload run gives the activity over its peak phase, in which every
+# processor output toggles while the engines route a set and load it. The
+# drop is judged from the bump sites that the grid step writes
+# (signoff/trace_router.bumps.toml).
 [power]
 workload = "test=workload,seed=1"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
 mode = "func"
 
 [[mode]]

@@ -18,8 +18,9 @@ name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
 
 # The tile is tested where it stands, by the top's bench, so its power is
-# that of tile 0 in the top's workload run. The grid is fed over its M6
-# supply pins, where the top's M7 straps land.
+# that of tile 0 in the top's workload run, over the window in which tile 0
+# loads its own settings while every processor output toggles. The grid is
+# fed over its M6 supply pins, where the top's M7 straps land.
 # A variant feeds it only at the via sites of one pattern of the top's
 # M7 straps over an instance, from signoff/tile_feeds/ (make tile-feeds),
 # for example -D variant=-tiles_0_4.
@@ -28,6 +29,8 @@ variant = ""
 
 [power]
 workload = "test=workload,seed=1"
+from_ns = "tile_peak_start_ns"
+to_ns = "tile_peak_end_ns"
 mode = "func"
 
 [[mode]]
