@@ -52,9 +52,9 @@ if {$mode eq "flow"} {
   set_case_analysis 0 [get_ports test_mode]
 }
 if {$mode eq "shift"} {
-  # Hold the scan enable and the test mode high: every flop takes its scan
-  # input, every clock gate is open and the SRAMs are disabled.
-  set_case_analysis 1 [get_ports scan_en]
+  # Hold the test mode high, which opens every clock gate and disables the
+  # SRAMs. Leave scan_en free, so that its tree is timed to every scan flop
+  # against the shift clock, as the tester drives it between shifts.
   set_case_analysis 1 [get_ports test_mode]
 
   # Hold rst_n high while the chains shift. With test_mode high it bypasses
@@ -154,7 +154,9 @@ if {$mode eq "flow"} {
   # Give scan_en ten core periods in layout. It changes only while the
   # clock runs at the 10 ns shift period, since no test launches from the
   # last shift at speed, and at the core period its fanout to every scan
-  # flop would be repaired into long buffer chains.
+  # flop would be repaired into long buffer chains. Sign-off's shift mode
+  # backs this: it leaves scan_en free and times it at 10 ns with the port
+  # budget above, at the slow and the fast corner.
   set_multicycle_path -setup 10 -from [get_ports scan_en]
   set_multicycle_path -hold 9 -from [get_ports scan_en]
 }

@@ -36,9 +36,8 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports test_mode]
 }
 if {$mode eq "shift"} {
-  # Hold scan_en and test_mode high, so that every flop takes its scan input
-  # and every clock gate stays open while the chains shift.
-  set_case_analysis 1 [get_ports scan_en]
+  # Hold test_mode high and leave scan_en free, so that the scan enable
+  # tree is timed to every scan flop against the shift clock.
   set_case_analysis 1 [get_ports test_mode]
 }
 
@@ -77,8 +76,11 @@ set_load 4 [all_outputs]
 # tile keeps 463 ps for clock to output and its path to the pin. Early: the
 # top's hold margin is covered by its own wire, taken as 0 ps.
 #
-# scan_en, test_mode (inner edge). Static in each mode; layout times them
-# like the settings inputs, 450 ps, so that scan_en gets a buffer tree.
+# scan_en, test_mode (inner edge). Static in functional operation; layout
+# times them like the settings inputs, 450 ps, so that scan_en gets a
+# buffer tree. In shift mode scan_en changes between shifts at 10 ns. The
+# top gives its port 4 ns and its own tree to the tile pin takes well under
+# 1 ns, so the tile takes half the shift period, 5 ns.
 #
 # scan_in, scan_out. In shift mode the top gives each chain hop 2 ns each
 # way, at 10 ns. In func mode the hop carries no data, since scan_en is 0,
@@ -104,8 +106,12 @@ set_output_delay {*}$outside -max 450 [get_ports {trace_lane[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {trace_lane[*]}]
 
 # Test controls
+set test_max 450
+if {$mode eq "shift"} {
+  set test_max 5000
+}
 set test_inputs [get_ports {scan_en test_mode}]
-set_input_delay {*}$outside -max 450 $test_inputs
+set_input_delay {*}$outside -max $test_max $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
 
 # Scan chains
