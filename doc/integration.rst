@@ -1,0 +1,400 @@
+Clingfish-VR integration notes
+==============================
+
+Clingfish-VR release 1.0 is the trace visibility router of the emulation
+processor chip, built in ASAP7 as one hard macro (``trace_router``).
+It contains eight identical hardened tiles (``trace_tile``) in two rows of
+four, mirrored about a central spine, and a head at the west end that holds
+the packet port, the test access port, the probe-set store and the route
+engines with their six SRAMs.
+The processor array abuts the north and south edges, the trace serializers
+take the lanes on the east edge, and the host link and tester reach the west
+edge.
+What the ports do is given in the interface specification, and the design
+itself in the implementation plan.
+
+Measured figures stand in tables with a Run column, which names the sign-off
+run or check that produced each one.
+They come from the runs that passed sign-off before release and will be
+replaced by the figures of the final runs.
+
+Outline and placement
+---------------------
+
+The macro is a rectangle of 628.992 x 120.96 um with its origin at the lower
+left corner, and you place it unrotated (R0), so that the tile rows face the
+processor array to the north and south.
+The core is inset by 1.08 um on every side.
+Tiles route on M1 to M6, the top on M1 to M7, and M8 and M9 carry only the
+supply grid.
+
+Each tile is 112.59 x 37.53 um.
+Its outer long edge, where ``proc_data`` enters, lies 2.7 um inside the die
+edge, and the 40.5 um spine between the rows carries the lanes to the east.
+Tile columns are 118.368 um apart, which leaves 5.778 um between tiles.
+The table gives each tile's lower left corner in the macro.
+
+============  ===================  ===========  =============================
+Instance      Lower left (um)      Orientation  ``proc_data`` bits
+============  ===================  ===========  =============================
+``u_tile_0``  159.408, 80.730      R0           0 to 255
+``u_tile_1``  277.776, 80.730      R0           256 to 511
+``u_tile_2``  396.144, 80.730      R0           512 to 767
+``u_tile_3``  514.512, 80.730      R0           768 to 1023
+``u_tile_4``  159.408, 2.700       MX           1024 to 1279
+``u_tile_5``  277.776, 2.700       MX           1280 to 1535
+``u_tile_6``  396.144, 2.700       MX           1536 to 1791
+``u_tile_7``  514.512, 2.700       MX           1792 to 2047
+============  ===================  ===========  =============================
+
+The macro has 2,735 signal pins and the VDD and VSS grid.
+Every ``proc_data`` pin sits on the die edge directly over the tile pin that
+it feeds, so the wire from the processor array should arrive on M5 at the
+pin's x position.
+The lanes and the step tag leave east within the spine, the north row's
+lanes above the south row's.
+The east and west pins alternate between M4 and M6 on their own tracks
+(0.096 um apart on M4, 0.128 um on M6).
+The table groups the pins by bus, and the LEF gives every pin's exact
+shape.
+
+==============================================  =====  =====  ======  ====================  ================================
+Pins                                            Side   Count  Layer   Span (um)             Pitch
+==============================================  =====  =====  ======  ====================  ================================
+``proc_data[1023:0]`` (tiles 0 to 3)            north  1,024  M5      x 161.388 to 615.084  0.384 um, 0.432 um at 56 places,
+                                                                                            in index order west to east
+                                                                                            over each tile
+``proc_data[2047:1024]`` (tiles 4 to 7)         south  1,024  M5      same x as north       same as north
+``trace_lane[255:0]`` (tiles 0 to 3)            east   256    M4, M6  y 64.428 to 80.172    M4 and M6 tracks
+``trace_step[15:0]``                            east   16     M4, M6  y 59.532 to 61.456    M4 and M6 tracks
+``trace_lane[511:256]`` (tiles 4 to 7)          east   256    M4, M6  y 40.908 to 56.364    M4 and M6 tracks
+``scan_out[7:0]``                               west   8      M4, M6  y 39.852 to 40.236
+``clk_core``                                    west   1      M4      y 60.492              on the spine centre line
+``scan_en``, ``test_mode``                      west   2      M4      y 62.508 and 64.620
+``pkt_in_*``                                    west   67     M4, M6  y 73.644 to 90.540
+``rst_n``, ``scan_in[7:0]``                     west   9      M4, M6  y 80.652 to 81.168
+``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``  west   5      M4, M6  y 80.784 to 83.820
+``pkt_out_*``                                   west   67     M4, M6  y 102.416 to 112.912
+==============================================  =====  =====  ======  ====================  ================================
+
+Power
+-----
+
+The router has one supply domain, VDD and VSS at 0.7 V, and no power pads or
+ring of its own.
+C4 bumps on a 50 um square grid, VDD and VSS alternating, are its only feed
+points, and the chip must place them at these sites:
+
+* 13 columns at x = 14.496 + 50\ *c* um (*c* = 0 to 12) and 3 rows at
+  y = 10.48, 60.48 and 110.48 um, 39 bumps in all, each with a 16 um pad.
+* A bump is VDD where *c* plus its row number (0 to 2, from the south) is
+  even, and VSS otherwise, which gives 20 VDD and 19 VSS bumps.
+* Each bump lands on the M9 straps of its net that lie wholly under its pad.
+  The macro draws no bump or pad shapes.
+
+The grid carries the current down from the bumps as follows.
+
+=======  ===========  ========================  ===================  =================================================
+Layer    Direction    Width                     Pitch                Role
+=======  ===========  ========================  ===================  =================================================
+M9       vertical     1.6 um, pairs 1.2 um      6.25 um a pair       a pair centred on each bump column and seven
+                      apart                                          between, across the whole die
+M8       horizontal   1.6 um, pairs 1.2 um      6.25 um a pair       a pair centred on each bump row and seven between
+                      apart
+M7       vertical     0.544 um                  2.7 um               down to the tiles' M6 pins and the top's grid
+M6       horizontal   0.288 um                  10.8 um              the top's spine and head (tile M6 pins inside
+                                                                     tiles, four pairs at 8.64 um)
+M5       vertical     0.12 um                   2.7 um (tile 5.4)    cell supply from the M1 and M2 rails
+=======  ===========  ========================  ===================  =================================================
+
+The specification limits static drop to 3% of the supply at 1.25 times the
+peak workload's power, which is 2.4% at the workload's own power.
+The router takes all of it, measured from ideal sources at the bump sites:
+0.6% inside each tile and 1.8% from the bumps to the tile pins and the top's
+cells.
+Any drop ahead of the bumps (package and C4) is therefore outside this
+budget, and the chip must hold every bump at the nominal supply within its
+own budget.
+The figures below are averages over the whole workload run.
+The final runs will take the power over the peak window of that run, in
+which every processor output toggles while the engines route and load a set.
+
+============================================  ==================================  ===============================
+Figure                                        Value                               Run
+============================================  ==================================  ===============================
+Peak power, whole router                      122.8 mW (175 mA at 0.7 V)          top sign-off, record 010
+Of which SRAMs and tiles                      85.3 mW (tiles 8 x 5.42 mW)         top sign-off, record 010
+Peak power, one tile                          5.42 mW (7.7 mA)                    tile sign-off, record 011
+Drop, top, VSS and VDD                        1.126% (7.88 mV) and 0.983%         top sign-off, record 010
+                                              (6.88 mV), both at engine 0's
+                                              table SRAMs
+Drop, tile, all pins fed, VSS and VDD         0.552% (3.86 mV) and 0.478%         tile sign-off, record 011
+Drop, tile, worst feed pattern of the top     0.573% VSS (tiles 0 and 4), 0.505%  tile sign-off variants, record 011
+                                              VDD (tiles 3 and 7)
+Sum of the worst top and tile drops           1.70% VSS and 1.49% VDD against     records 010 and 011
+                                              2.4%, so 2.12% and 1.86% at 1.25
+                                              times the power against 3%
+============================================  ==================================  ===============================
+
+The SRAM power counts each macro's Liberty power plus 8 mW (256x256) or
+2 mW (256x32), so it rests on a typical-only model and is an estimate.
+
+Clocks
+------
+
+``clk_core`` runs at 1.06 GHz (943 ps) in operation and at 10 ns in scan
+shift.
+``tck`` runs at 25 MHz (40 ns).
+The two are asynchronous, and every crossing between them goes through a
+two-flop synchronizer, so you need not relate their phases.
+
+``clk_core`` enters on the spine's centre line and drives a balanced trunk
+along the spine.
+Each tile column's two tile clock pins hang one trunk stage ahead of the
+spine registers, so that the tile's own insertion delay leaves its registers
+close behind the top's.
+The SRAM clock pins have leaf buffers of their own beside the nearest
+registers.
+
+Every port budget counts from the reference point, the mean clock arrival at
+the top's own port registers.
+The Liberty models give each port's timing against the macro's ``clk_core``
+pin with the tree inside, so a chip-level timer needs no reference point,
+but the budgets and the SDC views count from it.
+Your neighbouring logic must therefore be clocked at the reference latency
+behind the macro's ``clk_core`` pin (for ``tck``, behind ``tck``).
+If a neighbour's registers are clocked later than the reference, the
+difference comes off its setup budget into the router (380 ps for
+``proc_data``, 520 ps for the packet inputs) and adds to the hold that its
+capture from the router (``trace_lane``, ``trace_step``, the packet outputs)
+must meet.
+If they are clocked earlier, the same amount moves the other way.
+Every budget assumes a minimum delay of 0 from the reference point.
+An input must therefore not change before the reference edge, and a
+receiving register outside must need no hold time after it.
+The router meets its own hold with an 8 ps uncertainty on top of that.
+Note that ``proc_data`` is captured inside the tiles, whose registers lie
+23 to 52 ps (SS) behind the top's mean.
+Sign-off times those paths through the tiles' timing models against the
+same reference point, so you still match only the reference point.
+
+The insertion delays below are nominal, without the 5% on-chip variation
+derate, and were read with the timer on the sign-off layouts and their SPEF.
+The reference points and the skew are the figures of sign-off's clocks
+check, from which the budgets count.
+The top's own registers were not read at TT.
+
+============================================  ==============  ==============  ==============  =========================
+Figure, ps from the ``clk_core`` pin          SS              TT              FF              Run
+============================================  ==============  ==============  ==============  =========================
+Reference point, top (742 port registers)     530.5           388.3           306.9           top sign-off, record 010
+Top registers, mean                           543.8           not read        314.0           top sign-off, record 010
+Top registers, min to max                     532.9 to 564.0  not read        306.6 to 326.3  top sign-off, record 010
+Tile clock pins in the top                    361.9 to 390.9  271.6 to 285.4  219.4 to 224.9  top sign-off, record 010
+Tile registers in the top, tile means added   566.6 to 595.6  412.4 to 426.2  325.0 to 330.5  records 010 and 011
+SRAM clock pins in the top                    549.1 to 561.4  400.9 to 411.6  316.2 to 325.5  top sign-off, record 010
+Skew at the top port registers (limit 47.2)   18.8            14.2            11.7            top sign-off, record 010
+Reference point, tile (1,682 port registers)  193.7           134.1           101.1           tile sign-off, record 011
+Tile registers from the tile pin, mean        204.7           140.8           105.6           tile sign-off, record 011
+Tile registers from the tile pin, min to max  196.1 to 218.6  133.8 to 152.5  98.6 to 116.3   tile sign-off, record 011
+``tck`` reference point, top                  102.1           69.7            51.6            top sign-off, record 010
+============================================  ==============  ==============  ==============  =========================
+
+Resets
+------
+
+The router has two active-low resets, ``rst_n`` for the ``clk_core`` domain
+and ``trst_n`` for the TAP.
+Their behaviour is specified in the Resets section of the interface
+specification, and this section only summarizes it.
+The specification sets no order between them, so you can assert and release
+them in any order, provided that each meets its minimum length.
+
+=============  ====================================  =========================================================
+Reset          Minimum length                        What it alone does
+=============  ====================================  =========================================================
+``rst_n``      16 ``clk_core`` cycles, with the      clears the core domain. Every tile's lane *k* watches its
+               clock running                         input *k*, all probe sets are unwritten, no route, a BIST
+                                                     run is aborted, the step counter restarts at 0. The TAP is
+                                                     untouched.
+``trst_n``     2 ``tck`` cycles (80 ns)              puts the TAP in Test-Logic-Reset with IDCODE and clears
+                                                     MBIST_CTRL. The core sees the start bit fall within three
+                                                     ``clk_core`` cycles, which aborts a BIST run and clears
+                                                     done and fail, and is otherwise unaffected.
+=============  ====================================  =========================================================
+
+``rst_n`` is asserted asynchronously and released through a two-flop
+synchronizer, and the tiles see it through a registered fanout.
+``pkt_in_tready`` and ``pkt_out_tvalid`` stay low while the release travels
+to every unit, and a command beat offered in the first cycle in which
+``pkt_in_tready`` is high is taken.
+For six cycles after the release ``trace_step`` is 0 and ``trace_lane`` is
+undefined.
+Hold ``tms`` high while ``trst_n`` rises, because the release is not timed
+against ``tck``.
+After a core reset alone, the BIST controller ignores a start bit until it
+has seen it low, so a start bit held across the reset, or one that rises
+within two ``clk_core`` cycles of its end, requests no run.
+With ``test_mode`` high, ``rst_n`` bypasses the synchronizer and reaches the
+registers directly.
+
+Test
+----
+
+Test access port
+^^^^^^^^^^^^^^^^
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, and
+Test-Logic-Reset loads IDCODE.
+Registers shift towards bit 0, so the least significant bit leaves on
+``tdo`` first, and ``tdo`` changes on the falling edge of ``tck``.
+``tms`` and ``tdi`` have 10 ns of input delay and ``tdo`` 10 ns of output
+delay from the ``tck`` reference point.
+
+=========  ==============  ==========================================================================
+Code       Instruction     Data register
+=========  ==============  ==========================================================================
+0x1        IDCODE          32 bits, 0x1C1F5001
+0x8        MBIST_CTRL      5 bits: bit 0 start, bits 4:1 SRAM number, updated on the rising ``tck``
+                           edge that leaves Update-DR
+0x9        MBIST_STATUS    6 bits, read only, loaded at Capture-DR: bit 0 done, bit 1 fail, bits 5:2
+                           SRAM number of the run
+others     BYPASS          1 bit
+=========  ==============  ==========================================================================
+
+Memory BIST
+^^^^^^^^^^^
+
+The BIST runs March C- on one SRAM a run, at ``clk_core``, so the core clock
+must run and ``rst_n`` must be released.
+SRAMs 0 and 1 are the probe store, 2 and 3 engine 0's forward and inverse
+tables, and 4 and 5 engine 1's.
+To test one SRAM:
+
+1. Load MBIST_CTRL and shift in the SRAM number with the start bit set.
+2. Load MBIST_STATUS and repeat Capture-DR until done reads 1.
+3. Read fail and check that the SRAM number is the one you asked for.
+4. Write MBIST_CTRL with the start bit clear, which clears done and fail,
+   before the next run.
+
+A run is granted only when the router is idle, and while it runs, set
+writes, selects and swaps get a BUSY reply.
+It overwrites the SRAM, so afterwards every probe set is marked unwritten and
+must be loaded again.
+The active settings, and so the trace lanes, are not affected.
+
+=================================================  ================================  ======================================
+Figure                                             Value                             Run
+=================================================  ================================  ======================================
+Start to done read back, each of the six SRAMs     within 3,224 ``clk_core`` cycles  BIST check on the final top netlist
+                                                   (3.04 us), 6 status polls
+Result, each of the six SRAMs                      done, fail 0, own SRAM number     BIST check on the final top netlist
+=================================================  ================================  ======================================
+
+Scan
+^^^^
+
+The router has eight scan chains from ``scan_in[k]`` to ``scan_out[k]``.
+Chain *k* runs through chain *k* of tiles 0, 1, 2, 3, 7, 6, 5 and 4, then
+through the top's own segment, which ends in a rising-edge flop beside the
+port.
+Each tile chain ends in a lockup latch, so every chain holds eight, and none
+of them adds a shift cycle.
+
+Shift mode has ``scan_en`` and ``test_mode`` at 1, ``rst_n`` held high and
+``clk_core`` at 10 ns.
+Clock gates then pass the clock and the SRAMs are held disabled.
+``scan_in`` has 2 ns of input delay and ``scan_out`` 2 ns of output delay
+from the reference point.
+``test_mode`` is static in each mode.
+``scan_en`` is 0 in operation and changes only at the shift rate.
+It must settle at least 10 ns before the ``clk_core`` edge that first uses
+it, and no at-speed capture may follow the last shift edge.
+The input delay that sign-off allows ``scan_en`` in shift mode is to be
+confirmed by the final shift-mode run.
+
+=========================  ================================================  ===========  ==================================
+Chain                      Flops (lockup latches not counted)                Inverting    Run
+=========================  ================================================  ===========  ==================================
+0, 1, 2, 4, 6              4,180                                             no           scan shift check, final netlists
+3, 5                       4,181                                             yes          scan shift check, final netlists
+7                          4,173                                             yes          scan shift check, final netlists
+Tile chains 0 to 6         385 each                                          yes          scan shift check, final netlists
+Tile chain 7               384                                               no           scan shift check, final netlists
+=========================  ================================================  ===========  ==================================
+
+A full load takes 4,181 shift cycles, 41.8 us at 10 ns.
+An inverting chain delivers the complement of what was shifted in.
+
+Sensor keep-outs
+----------------
+
+Each tile has a 10 x 10 um keep-out at its outer east corner, where the chip
+places that tile's voltage and temperature sensor.
+The router has no cells and no metal below M8 in these squares, at either
+level, and its M5 to M7 straps stop at their edges.
+Its M8 and M9 straps pass over them.
+The sensor may use the layers below M8 inside its square, but the chip's
+own metal over the router, the wires to the sensors included, must stay
+above M8.
+
+=======================  ======================  ======================
+Tiles                    x (um)                  y (um)
+=======================  ======================  ======================
+0 and 4                  261.998 to 271.998      108.26 to 118.26 (0),
+                                                 2.70 to 12.70 (4)
+1 and 5                  380.366 to 390.366      same
+2 and 6                  498.734 to 508.734      same
+3 and 7                  617.102 to 627.102      same
+=======================  ======================  ======================
+
+Views
+-----
+
+``make handoff`` writes the views of each level into
+``build/handoff/LEVEL/``, where ``LEVEL`` is ``trace_tile`` or
+``trace_router``.
+You integrate ``trace_router``, and the tile's views serve a flat check or a
+change inside the tile.
+
+===========================  ==========================================================================================
+File                         Content and how it was made
+===========================  ==========================================================================================
+``LEVEL.gds``                routed and filled layout. The top's has the eight tiles merged in. The SRAMs are the kit's
+                             abstract macros with no layout inside, so you must merge the real SRAM layouts.
+``LEVEL.lef``                abstract. The top's obstructs M1 to M7 over the whole outline and shows the tiles' sensor
+                             keep-outs, and M8 and M9 carry the block's grid as supply pins.
+``LEVEL_CORNER.lib``         timing models at SS, TT and FF, each written in a session of its own from the functional
+                             SDC without ``set_driving_cell``. The top's rest on a typical-only SRAM model and are
+                             estimates.
+``LEVEL.v``, ``LEVEL_pg.v``  final netlist, without and with the VDD and VSS connections
+``LEVEL_CORNER.spef``        parasitics at SS, TT and FF, the extraction corners of sign-off
+``LEVEL_MODE_CORNER.sdc``    constraints of the modes func and shift, and at the top mbist, at each corner. Each file
+                             stands alone, with the port delays resolved to numbers from that corner's reference point
+                             and every exception given with its reason.
+===========================  ==========================================================================================
+
+Sign-off times setup and hold at all three corners, and SS is 0.63 V at
+100 C.
+
+What was not checked
+^^^^^^^^^^^^^^^^^^^^
+
+This list will be completed when the views' read-back has run.
+
+* The LEF was not compared with the GDS by LVS, because LVS from a LEF view
+  gives false opens.
+* The SRAM timing views are typical only. Sign-off widens their derate to
+  10%, and every path through an SRAM, including the top's timing models, is
+  an estimate.
+* The kit has no LVS deck. Sign-off traced the GDS metal to the cells' pins
+  without extracting devices, and at the top it traced the tiles to their
+  pins only.
+* The top's DRC deck ran on 164 of the die's 819 windows.
+* The kit has no antenna rules, so antennas were not checked.
+* The three SPEF corners come from one set of RC rules, and the files of
+  each level are identical.
+* The power omits glitches, because the activity comes from a simulation
+  without cell delays.
+* No ATPG patterns or fault coverage are delivered. Only the chains' shift
+  was simulated.
