@@ -7,6 +7,7 @@ include tools/top_flow.mk
 include scripts/checks.mk
 include scripts/flat.mk
 include scripts/ir.mk
+include tools/handoff.mk
 
 .PHONY: test test-model test-engine test-tile test-spine test-bist test-smoke test-rules
 
@@ -92,5 +93,5 @@ signoff: layouts
 	    > $(BUILD)/signoff/$$level.log 2>&1 || failed="$$failed $$level"; \
 	  grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF' $(BUILD)/signoff/$$level.log; \
 	done; \
-	$(MAKE) --no-print-directory -k own-checks ir-maps || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory -k own-checks ir-maps handoff || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
