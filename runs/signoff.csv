@@ -32,17 +32,19 @@ trace_tile,bench_route_cycles,8588
 trace_tile,bench_swap_cycles,8596
 trace_tile,bench_table_cycles,14336
 trace_tile,bench_table_steps,14336
+trace_tile,bench_tile_peak_end_ns,2605
+trace_tile,bench_tile_peak_start_ns,644
 trace_tile,bench_trace_latency_cycles,6
 trace_tile,bench_trace_latency_spread,0
 trace_tile,cell_area_um2,1962
 trace_tile,core_area_um2,3905.91
 trace_tile,die_area_um2,4225.5
 trace_tile,excepted_endpoints,0
-trace_tile,exceptions,4
+trace_tile,exceptions,3
 trace_tile,hold_slack_ns,0.012556
 trace_tile,period_ns,0.943
-trace_tile,power_mw,5.42222
+trace_tile,power_mw,5.51036
 trace_tile,setup_slack_ns,0.046787
 trace_tile,synth_cells,8240
-trace_tile,timed_endpoints,12544
+trace_tile,timed_endpoints,15657
 trace_tile,wire_length_um,52329.4
