@@ -135,7 +135,7 @@ proc ::handoff::object_text {type objects} {
   if {[lsearch -regexp $names {[\s{}\\]}] >= 0} {
     return "\[$command [list $names]\]"
   }
-  return "\[$command {$names}\]"
+  return "\[$command {[join $names { }]}\]"
 }
 
 proc ::handoff::word_text {word} {
