@@ -52,7 +52,7 @@ set lib_pins [lmap pin [get_lib_pins -of_objects $cell] { get_name $pin }]
 set missing [lmap name $lib_pins { if {$name in $lef_pins} continue; set name }]
 set extra [lmap name $lef_pins { if {$name in $lib_pins} continue; set name }]
 if {[llength $missing] || [llength $extra]} {
-  fail "pins only in the model: [lrange $missing 0 9]; pins only in the abstract: [lrange $extra 0 9]"
+  fail "pins only in the model: [join [lrange $missing 0 9] {, }]; pins only in the abstract: [join [lrange $extra 0 9] {, }]"
 }
 if {[lsort $supplies] ne {VDD VSS}} {
   fail "supply pins are {$supplies}, not VDD and VSS"
