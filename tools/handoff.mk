@@ -144,7 +144,7 @@ define handoff_check_sdc
 	  HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE) $(TIMER_RUN) scripts/handoff_check_sdc.tcl > $(HANDOFF_LOGS)/$(1).log 2>&1; \
 	  status=$$?; grep '^handoff check' $(HANDOFF_LOGS)/$(1).log; \
 	  if grep -E '^(Warning|Error)' $(HANDOFF_LOGS)/$(1).log; then echo "handoff check: FAIL $(2) $(3) $(4): the timer warned"; exit 1; fi; \
-	  exit $$$$status
+	  exit $$status
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES_$(level)),$(foreach corner,$(HANDOFF_CORNERS),\
