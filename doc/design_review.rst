@@ -210,3 +210,37 @@ Changes after the first placement
      - Every unit takes a registered copy of the reset, with two registers
        along the spine. The minimum reset length of 16 cycles covers them.
      - Top placement timing; bench runs ``resets`` and ``random_start``
+
+Changes at closure
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - Power and drop were taken over the whole workload run, which also
+       writes sets and measures latency with the inputs still, so both sat
+       below the peak workload of the specification. The tile stood at
+       0.573% of its 0.6% at its worst feed pattern.
+     - medium
+     - The top's power is taken over the peak phase of the workload run, and
+       the tile's over the window in which tile 0 loads its own settings
+       while every input toggles. The bench prints both windows.
+     - Whole sign-off of both levels and the tile's four feed-pattern runs
+       (closure run record)
+   * - C2
+     - Every sign-off mode held ``scan_en`` by case analysis, so the
+       scan-enable tree was timed nowhere, and the layout's ten-period
+       multicycle on ``scan_en`` had no backing.
+     - medium
+     - Shift mode leaves ``scan_en`` free at both levels, with a 4 ns input
+       budget at the top and 5 ns at the tile pin against the 10 ns shift
+       clock, so setup and hold to every scan-enable pin are timed at SS and
+       FF.
+     - Shift mode of the whole sign-off of both levels (closure run record)

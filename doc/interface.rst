@@ -90,10 +90,13 @@ Top ports
      - scan chains
 
 ``scan_en`` and ``test_mode`` are static in functional operation.
-In scan test, ``scan_en`` may change only at the shift rate: it must settle
-at least 10 ns before the ``clk_core`` edge that first uses it, so its tree
-is timed against the shift period and no at-speed capture follows the last
-shift edge.
+In scan test, ``scan_en`` changes only while ``clk_core`` runs at the 10 ns
+shift period, and no at-speed capture follows the last shift edge.
+The tester must change it no earlier than a ``clk_core`` edge and no later
+than 4 ns after it, measured at the reference point of the port budgets (the
+mean clock arrival at the top's port registers).
+Sign-off's shift mode times the ``scan_en`` tree to every scan flop with
+that budget at SS and FF, and the tile takes 5 ns at its pin.
 
 Both streams follow AXI4-Stream: a beat moves on a rising edge of
 ``clk_core`` at which ``tvalid`` and ``tready`` are both high.

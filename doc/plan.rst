@@ -492,6 +492,10 @@ and the top's cells.
 The top is judged from the real bump sites, with each tile drawing its own
 run's power and each SRAM its Liberty power plus 8 mW (256x256) or 2 mW
 (256x32).
+Power is taken over the peak phase of the bench's workload run, in which
+every processor output toggles while the engines route a set and load it.
+The tile's window is the part of that phase in which tile 0 loads its own
+settings, and the bench prints both windows.
 The tile is judged once for each distinct pattern of top-grid feed points
 over an instance, mirroring included.
 
