@@ -124,8 +124,9 @@ foreach layer $blocked_layers {
   puts $lef "    LAYER $layer ;"
   puts $lef "      [rect $die]"
 }
-puts $lef "    # Sensor keep-outs: 10 x 10 um at the outer east corner of each tile,"
-puts $lef "    # no cells and no metal below M8 ([join [dict keys $keep_outs] {, }])"
+set names [lsort -dictionary [dict keys $keep_outs]]
+puts $lef "    # Sensor keep-outs of [lindex $names 0] to [lindex $names end]: 10 x 10 um at the outer"
+puts $lef "    # east corner of each tile, with no cells and no metal below M8"
 foreach layer $blocked_layers {
   puts $lef "    LAYER $layer ;"
   dict for {name corner} $keep_outs {
