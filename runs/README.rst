@@ -108,6 +108,22 @@ Area is the cell area with taps, and its share of the core.
      - 0
      - 0, 0
      - 1,962 um2, 50.6%
+   * - 012 gate-level BIST in two simulators
+     - final top netlist, BIST simulation
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 013 closure with margin, whole sign-off of both levels
+     - tile and top GDS of 010 and 011, whole sign-off
+     - tile 46.8 ps, top 31.9 ps
+     - 0
+     - tile 12.6 ps, top 3.7 ps at FF
+     - 0
+     - 0, 0
+     - as 010 and 011
 
 ``signoff.csv`` holds the figures that sign-off's record check compares
 with later runs. Renew it with ``--record`` after a change that moves them.
