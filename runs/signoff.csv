@@ -7,22 +7,24 @@ trace_router,bench_route_cycles,8588
 trace_router,bench_swap_cycles,8596
 trace_router,bench_table_cycles,14336
 trace_router,bench_table_steps,14336
+trace_router,bench_tile_peak_end_ns,2605
+trace_router,bench_tile_peak_start_ns,644
 trace_router,bench_trace_latency_cycles,6
 trace_router,bench_trace_latency_spread,0
 trace_router,cell_area_um2,7026.99
 trace_router,core_area_um2,74467.6
 trace_router,die_area_um2,76082.9
 trace_router,excepted_endpoints,520
-trace_router,exceptions,15
+trace_router,exceptions,14
 trace_router,hold_slack_ns,0.003696
 trace_router,max_delays_ns,0.943
 trace_router,period_ns,0.943
-trace_router,power_mw,122.772
+trace_router,power_mw,123.21
 trace_router,setup_slack_ns,0.031897
 trace_router,swap_engine_cycles,17192
 trace_router,synth_cells,31277
 trace_router,table_cycles_per_step,1
-trace_router,timed_endpoints,64814
+trace_router,timed_endpoints,73623
 trace_router,wire_length_um,422163
 trace_tile,bench_cycles,17852
 trace_tile,bench_engines,2

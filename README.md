@@ -21,29 +21,29 @@ record of each run that decided something.
 
 ## Status
 
-Both levels pass sign-off. The tile and the top are routed to GDS, and the
-whole sign-off run of each says SIGNOFF PASS. The project's own checks
-(scan shift, BIST and reset simulations, flat timing, the tile's drop at
-every feed pattern and the layout targets) pass on the same layouts.
-`make signoff` on a clean clone at commit `84f3bcf` rebuilt both layouts
-bit for bit, passed both whole sign-off runs (the record check matching
-the recorded figures) and every own check with its fault tests, in 105
-minutes.
+Release 1.0 is not made yet. Both levels pass their whole sign-off runs
+with power taken over the workload's peak window and `scan_en` timed in
+shift mode. `signoff run --release` passes at the tile (28 checks passed,
+6 not applicable) but has not been run at the top, and `make signoff` has
+not been run from a clean clone since these changes.
+The layouts are those of the last clean-clone rebuild (commit `84f3bcf`,
+bit for bit the signed-off ones); the changes since then touch the bench,
+the sign-off configuration and the shift mode of the constraints, which
+layout does not read.
 
 | Level | Sign-off | Run |
 |---|---|---|
-| `trace_tile` | SIGNOFF PASS (26 checks passed, 8 not applicable) | whole run with `--record` on the layout of commit `d50fedb`, record 011 |
-| `trace_router` | SIGNOFF PASS (29 checks passed, 5 not applicable) | whole run with `--record` at commit `435f523`, record 010 |
+| `trace_tile` | SIGNOFF PASS (27 checks passed, 7 not applicable) | whole run with `--record` at commit `43f4924`, record 013 |
+| `trace_router` | SIGNOFF PASS (29 checks passed, 5 not applicable) | whole run with `--record` at commit `43f4924`, record 013 |
 
 The RTL is frozen at commit `32616af`. Later RTL changes need a reason
 from a report, a review or a failing test (see the plan's section on the
 RTL freeze).
 
-Targets against measured results. The tile's figures come from its whole
-sign-off run on the layout of commit `d50fedb`, the top's and the bench's
-from the top's whole sign-off run at commit `435f523` (the same tile), and
-the remaining figures from the project's own checks on those layouts
-(`make targets`, `make flat-timing`, `make tile-ir-feeds`).
+Targets against measured results. The sign-off figures come from the
+whole runs of both levels at commit `43f4924`, and the remaining figures
+from the project's own checks on the same layouts (`make targets`,
+`make flat-timing`, `make tile-ir-feeds`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -51,17 +51,17 @@ the remaining figures from the project's own checks on those layouts
 | Route-engine table step | one a cycle | 14,336 cycles for 14,336 steps | bench `workload` |
 | Full swap, cycles times engines | at most 22,000 | 8,596 x 2 = 17,192 | bench `workload` |
 | Swap at 1, 3, 4 engines | 21,000/`ENGINES` | 17,168, 6,455, 4,317 | `tests/engines/run.sh` |
-| Static drop, tile | 0.6% at workload power | 0.552% (VSS), 0.478% (VDD); at the four feed patterns of the top at most 0.573% (VSS) | tile sign-off; `make tile-ir-feeds`, record 011 |
-| Static drop, top | 1.8% at workload power | 1.13% (VSS), 0.98% (VDD) | top sign-off, record 010 |
+| Static drop, tile | 0.6% at peak workload power | 0.560% (VSS), 0.485% (VDD) at 5.51 mW; at the four feed patterns of the top at most 0.581% (VSS) | tile sign-off; `make tile-ir-feeds`, record 013 |
+| Static drop, top | 1.8% at peak workload power | 1.127% (VSS), 0.984% (VDD) at 123.9 mW with the tiles at 5.51 mW; the whole run, which counted the tiles at their earlier 5.42 mW, read 1.127% at 123.2 mW | top power and drop run, and top sign-off, record 013 |
 | Tile utilization, routed | 50% | 50.6% | `make targets` |
 | Channels between tiles | at most 10 um | 5.778 um | `make targets` on the routed top |
 | SLVT share | at most 35% at each level | 0% at both | `make targets` |
-| Setup and hold, tile, every mode and corner | not negative | setup 46.8 ps, hold 12.6 ps | tile sign-off |
-| Setup and hold, top, every mode and corner | not negative | setup 31.9 ps (SS, func and mbist), hold 3.7 ps (FF) | top sign-off, record 010 |
-| Setup and hold, flat across the hierarchy | not negative | setup 29.6 ps (SS), hold 4.4 ps (FF) | `make flat-timing` |
+| Setup and hold, tile, every mode and corner | not negative | setup 46.8 ps (SS), hold 12.6 ps (FF), 25.0 ps (TT); `scan_en` timed in shift | tile sign-off, record 013 |
+| Setup and hold, top, every mode and corner | not negative | setup 31.9 ps (SS, func and mbist), hold 3.7 ps (FF), 13.5 ps (TT); `scan_en` timed in shift | top sign-off, record 013 |
+| Setup and hold, flat across the hierarchy | not negative | setup 29.6 ps (SS), hold 4.4 ps (FF), 14.1 ps (TT), every mode | `make flat-timing`, record 013 |
 | Keep-outs | no cells, no metal below M8 | clear at both levels | `make targets` (tile GDS and DEF, routed top DEF) |
 | Clock-pin slew | 60 ps at TT (sign-off's clocks check) | top 36.1 ps | top sign-off |
-| Cells | tile 26,000, top 15,000 (estimates) | tile 8,240 synthesized; top 31,275 synthesized (locked plan 30,000, bound 45,000) | sign-off size check |
+| Cells | tile 26,000, top 15,000 (estimates) | tile 8,240 synthesized (locked plan 16,600); top 31,275 synthesized (locked plan 30,000, bound 45,000) | sign-off size check |
 
 The cell estimates of the specification are far above what the function
 needs. The plan's section on sizes records the measured sizes and the
@@ -73,18 +73,21 @@ clock pins to 60 ps at TT.
 Nothing stands in [signoff/pending](signoff/pending). These weaknesses
 are known and left as they are:
 
-* The top's hold margin is thin: 3.7 ps at FF in sign-off and 4.4 ps flat.
-  The flow repairs hold at SS and FF with a 5 ps margin.
+* The top's hold margin is thin: 3.7 ps at FF in sign-off and 4.4 ps flat,
+  set by the packet inputs, whose budget allows 0 ps from the clock's
+  reference point. A hold margin on those 67 port paths alone needs the
+  top's route and sign-off again (record 013).
+* The tile's worst feed pattern keeps 0.019 points of drop at the peak
+  window (0.581% against 0.6%).
 * The locked planned size of the top (30,000 cells) is below the 31,275
   cells that it synthesizes to; sign-off's bound is 45,000.
-* Flat timing uses the layout tool's own extraction, which agrees with
-  sign-off's within a few picoseconds at SS and FF, the corners that it
-  runs. At TT it read 23 ps less hold than sign-off's parasitics on the
-  same layout, which was not traced further.
 * Verilator, given the kit's Verilog cell models, fails BIST on the final
-  top netlist, apparently through a zero-delay race in the deep clock
-  tree. Sign-off's gate simulation passes, and the project's BIST check
-  runs on the other simulator.
+  top netlist: it writes the kit's register tables in place, so the bench's
+  SRAM model reads some pins after the clock edge (record 012). Sign-off's
+  gate simulation passes, and the project's BIST check runs on the other
+  simulator.
+* The hand-off views are built by `make handoff` but not yet released:
+  see the [integration notes](doc/integration.rst).
 
 ## Using the repository
 
@@ -102,7 +105,8 @@ make ci
 ```
 
 It runs the unit tests (`make test`), sign-off's source checks of both
-levels (lock, design, bench, coverage, mutants, goals), the tile's flow through
+levels (lock, design, bench, coverage, mutants, and at the top the goals
+that the bench measures), the tile's flow through
 placement with its timing report, floorplan and scan checks, the
 equivalence proof of its placed netlist and its early sign-off, and the
 top's flow through placement with its scan chain check and early sign-off.
@@ -110,11 +114,13 @@ top's flow through placement with its scan chain check and early sign-off.
 Other targets: `make tile-layout` takes the tile to GDS and its views,
 `make top-layout` the top, and `make signoff` rebuilds both levels from the
 sources to GDS, runs the whole sign-off of the tile and then of the top,
-and runs the project's own checks. The own checks are `make checks` (scan
+writes the hand-off views (`make handoff`, described in the
+[integration notes](doc/integration.rst)) and runs the project's own
+checks. The own checks are `make checks` (scan
 shift through every chain of both final netlists, BIST of all six SRAMs
 through the TAP on the final top netlist, the four-state reset simulation
 and the layout targets), `make flat-timing` (the top with its eight tiles
-as routed netlists, every mode at SS and FF), `make tile-ir-feeds` (the
+as routed netlists, every mode at SS, TT and FF), `make tile-ir-feeds` (the
 tile's drop at each pattern of the top's feed points, as sign-off runs)
 and `make ir-maps` (the picture below and
 [its tile twin](doc/images/trace_tile_ir.png)). `make checks-test` and
