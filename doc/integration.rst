@@ -15,8 +15,8 @@ itself in the implementation plan.
 
 Measured figures stand in tables with a Run column, which names the sign-off
 run or check that produced each one.
-They come from the runs that passed sign-off before release and will be
-replaced by the figures of the final runs.
+The runs are kept in the project's run records, and every figure comes from
+the released layouts.
 
 Outline and placement
 ---------------------
@@ -115,24 +115,30 @@ cells.
 Any drop ahead of the bumps (package and C4) is therefore outside this
 budget, and the chip must hold every bump at the nominal supply within its
 own budget.
-The figures below are averages over the whole workload run.
-The final runs will take the power over the peak window of that run, in
-which every processor output toggles while the engines route and load a set.
+The power is averaged over the peak window of the workload run, in which
+every processor output toggles while the engines route and load a set
+(389 to 8,507 ns for the router).
+A tile's figure is taken over the part of that window in which tile 0 loads
+its own settings (644 to 2,605 ns), and the tile's drop is checked with the
+top's bumps feeding it in each of the four tile column patterns.
 
 ============================================  ==================================  ===============================
 Figure                                        Value                               Run
 ============================================  ==================================  ===============================
-Peak power, whole router                      122.8 mW (175 mA at 0.7 V)          top sign-off, record 010
-Of which SRAMs and tiles                      85.3 mW (tiles 8 x 5.42 mW)         top sign-off, record 010
-Peak power, one tile                          5.42 mW (7.7 mA)                    tile sign-off, record 011
-Drop, top, VSS and VDD                        1.126% (7.88 mV) and 0.983%         top sign-off, record 010
-                                              (6.88 mV), both at engine 0's
+Peak power, whole router                      123.9 mW (177 mA at 0.7 V)          top power and drop run,
+                                                                                  record 013
+Of which SRAMs and tiles                      86.1 mW (tiles 8 x 5.51 mW)         top power and drop run,
+                                                                                  record 013
+Peak power, one tile                          5.51 mW (7.9 mA)                    tile sign-off, record 013
+Drop, top, VSS and VDD                        1.127% (7.89 mV) and 0.984%         top power and drop run,
+                                              (6.89 mV), both at engine 0's       record 013
                                               table SRAMs
-Drop, tile, all pins fed, VSS and VDD         0.552% (3.86 mV) and 0.478%         tile sign-off, record 011
-Drop, tile, worst feed pattern of the top     0.573% VSS (tiles 0 and 4), 0.505%  tile sign-off variants, record 011
-                                              VDD (tiles 3 and 7)
-Sum of the worst top and tile drops           1.70% VSS and 1.49% VDD against     records 010 and 011
-                                              2.4%, so 2.12% and 1.86% at 1.25
+Drop, tile, all pins fed, VSS and VDD         0.560% (3.92 mV) and 0.485%         tile sign-off, record 013
+                                              (3.40 mV)
+Drop, tile, worst feed pattern of the top     0.581% VSS (tiles 0 and 4), 0.512%  tile sign-off variants,
+                                              VDD (tiles 3 and 7)                 record 013
+Sum of the worst top and tile drops           1.71% VSS and 1.50% VDD against     record 013
+                                              2.4%, so 2.14% and 1.87% at 1.25
                                               times the power against 3%
 ============================================  ==================================  ===============================
 
@@ -182,23 +188,24 @@ The insertion delays below are nominal, without the 5% on-chip variation
 derate, and were read with the timer on the sign-off layouts and their SPEF.
 The reference points and the skew are the figures of sign-off's clocks
 check, from which the budgets count.
-The top's own registers were not read at TT.
+The top's registers at TT were read on the layout and SPEF of record 013,
+which are those of record 010.
 
-============================================  ==============  ==============  ==============  =========================
+============================================  ==============  ==============  ==============  ==============================
 Figure, ps from the ``clk_core`` pin          SS              TT              FF              Run
-============================================  ==============  ==============  ==============  =========================
-Reference point, top (742 port registers)     530.5           388.3           306.9           top sign-off, record 010
-Top registers, mean                           543.8           not read        314.0           top sign-off, record 010
-Top registers, min to max                     532.9 to 564.0  not read        306.6 to 326.3  top sign-off, record 010
+============================================  ==============  ==============  ==============  ==============================
+Reference point, top (742 port registers)     530.5           388.3           306.9           top sign-off, record 013
+Top registers, mean                           543.8           397.7           314.0           top sign-off, records 010, 013
+Top registers, min to max                     532.9 to 564.0  391.0 to 412.9  306.6 to 326.3  top sign-off, records 010, 013
 Tile clock pins in the top                    361.9 to 390.9  271.6 to 285.4  219.4 to 224.9  top sign-off, record 010
 Tile registers in the top, tile means added   566.6 to 595.6  412.4 to 426.2  325.0 to 330.5  records 010 and 011
 SRAM clock pins in the top                    549.1 to 561.4  400.9 to 411.6  316.2 to 325.5  top sign-off, record 010
-Skew at the top port registers (limit 47.2)   18.8            14.2            11.7            top sign-off, record 010
-Reference point, tile (1,682 port registers)  193.7           134.1           101.1           tile sign-off, record 011
+Skew at the top port registers (limit 47.2)   18.8            14.2            11.7            top sign-off, record 013
+Reference point, tile (1,682 port registers)  193.7           134.1           101.1           tile sign-off, record 013
 Tile registers from the tile pin, mean        204.7           140.8           105.6           tile sign-off, record 011
 Tile registers from the tile pin, min to max  196.1 to 218.6  133.8 to 152.5  98.6 to 116.3   tile sign-off, record 011
-``tck`` reference point, top                  102.1           69.7            51.6            top sign-off, record 010
-============================================  ==============  ==============  ==============  =========================
+``tck`` reference point, top                  102.1           69.7            51.6            top sign-off, record 013
+============================================  ==============  ==============  ==============  ==============================
 
 Resets
 ------
@@ -307,11 +314,15 @@ Clock gates then pass the clock and the SRAMs are held disabled.
 ``scan_in`` has 2 ns of input delay and ``scan_out`` 2 ns of output delay
 from the reference point.
 ``test_mode`` is static in each mode.
-``scan_en`` is 0 in operation and changes only at the shift rate.
-It must settle at least 10 ns before the ``clk_core`` edge that first uses
-it, and no at-speed capture may follow the last shift edge.
-The input delay that sign-off allows ``scan_en`` in shift mode is to be
-confirmed by the final shift-mode run.
+``scan_en`` is 0 in operation and changes only at the shift rate, and no
+at-speed capture may follow the last shift edge.
+The tester must change ``scan_en`` no earlier than a ``clk_core`` edge and
+no later than 4 ns after it, measured at the reference point.
+Sign-off's shift mode leaves ``scan_en`` free with that budget and times
+its tree to every scan-enable pin, in the tiles and in the top, at SS, TT
+and FF. The tile allows 5 ns at its own pin.
+The worst shift-mode figures are 258 ps of setup at SS (the BIST select
+path, not ``scan_en``) and 3.7 ps of hold at FF (the packet inputs).
 
 =========================  ================================================  ===========  ==================================
 Chain                      Flops (lockup latches not counted)                Inverting    Run
@@ -380,8 +391,31 @@ Sign-off times setup and hold at all three corners, and SS is 0.63 V at
 What was not checked
 ^^^^^^^^^^^^^^^^^^^^
 
-This list will be completed when the views' read-back has run.
+``make handoff`` reads each view back once, and ``make handoff-test`` shows
+every read-back failing on a planted fault.
+The results on the released layouts were:
 
+=====================================  ======================================================================
+Read-back                              Result
+=====================================  ======================================================================
+LEF with the GDS and the SS Liberty,   both levels pass. The pins of the LEF, the model and the GDS agree
+by the layout tool                     (2,737 at the top and 413 in the tile, supplies included), and the
+                                       outlines match. The top's LEF blocks M1 to M7 over the whole outline
+                                       with the eight keep-outs open on each layer.
+Each SDC with the netlist and SPEF     every mode and corner of both levels reads without a warning and
+alone, by the timer                    leaves no endpoint unconstrained. Setup and hold slacks agree with
+                                       sign-off within 0.33 ps.
+=====================================  ======================================================================
+
+The following were not checked:
+
+* The TT and FF Liberty models were not read back with the LEF, and no
+  model was compared arc by arc with the netlist.
+* The ``_pg.v`` netlists were not read by any tool.
+* The copied GDS was not run through DRC or LVS again. It is a copy of the
+  final layout, with the tiles merged in, that sign-off's DRC and LVS read.
+* The timing model leaves out the top's exceptions that use ``-through`` or
+  ``-to``, so its arcs on those paths may be tighter than sign-off's.
 * The LEF was not compared with the GDS by LVS, because LVS from a LEF view
   gives false opens.
 * The SRAM timing views are typical only. Sign-off widens their derate to
