@@ -107,7 +107,7 @@ First review
        before done rises.
      - ``mbist_tb`` phase sweeps and bench runs ``bist``, ``bist_fault``,
        ``resets`` and ``crossings`` at four phases between ``tck`` and
-       ``clk_core``; the sign-off crossings check is not run yet
+       ``clk_core``; sign-off's crossings check at both levels
    * - R9
      - Sizing the tile for 50% at first synthesis gives about 58% with scan
        flops and 65 to 75% with hold buffers and the clock tree.
@@ -201,7 +201,8 @@ Changes after the first placement
        chain enters and leaves at the west end of the tile's inner edge, and
        the top's segment ends each chain beside ``scan_out``.
      - Top placement timing (run record of the top's scan placement) and the
-       top's chain check; the scan shift simulation is not written yet
+       top's chain check; the scan shift simulation of every chain on the
+       final netlists (``make scan-shift-top``)
    * - P2
      - The core reset reached every register of the top in the same cycle as
        it left the synchronizer, across 600 um, and the first placement missed
