@@ -29,11 +29,9 @@ HANDOFF_LEVELS = trace_tile trace_router
 # Slack may differ from sign-off's by this much, in ps
 HANDOFF_TOLERANCE = 3
 
-# Timer and extractor
+# Extractor
 # The layout tool's own extraction gave the tile 10.6% more wire
 # capacitance than sign-off's, so OpenROAD extracts as sign-off does.
-TIMER ?= sta
-TIMER_RUN = $(TIMER) -no_splash -exit
 EXTRACT ?= openroad
 EXTRACT_RUN = $(EXTRACT) -no_splash -threads 1 -exit
 HANDOFF_PNR_RUN = $(PNR) -threads 1 -exit

@@ -13,6 +13,14 @@ SYNTH_SCRIPT = tools/synth.tcl
 PNR ?= laypnr
 PNR_RUN = $(PNR) -exit
 
+# Timer: OpenSTA runs a Tcl script and exits
+# The layout tool's timer gave output ports with a reference-pin delay and
+# some multi-input arcs 10 to 50 ps apart from sign-off's, so reports that
+# are set beside sign-off's figures run on OpenSTA.
+TIMER ?= sta
+TIMER_THREADS ?= 4
+TIMER_RUN = $(TIMER) -no_splash -threads $(TIMER_THREADS) -exit
+
 # Equivalence: a netlist against the RTL reference
 EQUIV ?= eqcheck
 EQUIV_RUN = python3 tools/eqcheck_run.py --tool $(EQUIV)
