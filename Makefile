@@ -7,6 +7,7 @@ include tools/top_flow.mk
 include scripts/checks.mk
 include scripts/flat.mk
 include scripts/ir.mk
+include scripts/worst.mk
 include tools/handoff.mk
 
 .PHONY: test test-model test-engine test-tile test-spine test-bist test-smoke test-rules
@@ -76,6 +77,10 @@ test-rules:
 .PHONY: signoff layouts own-checks
 SIGNOFF_THREADS ?= 8
 
+# Judge the release bars, with nothing open, unless told otherwise
+# Set SIGNOFF_RELEASE to empty to accept listed misses while work goes on.
+SIGNOFF_RELEASE ?= --release
+
 # The top takes the routed tile's views only once they exist when make
 # reads the flow, so each level is built by a make of its own.
 layouts:
@@ -89,9 +94,9 @@ signoff: layouts
 	@failed=""; \
 	for level in trace_tile trace_router; do \
 	  echo "== sign-off: $$level"; \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$$level \
+	  signoff run signoff/$$level.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$$level \
 	    > $(BUILD)/signoff/$$level.log 2>&1 || failed="$$failed $$level"; \
 	  grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF' $(BUILD)/signoff/$$level.log; \
 	done; \
-	$(MAKE) --no-print-directory -k own-checks ir-maps handoff || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory -k own-checks ir-maps worst-endpoints handoff || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi

@@ -150,69 +150,121 @@ same TT hold within the figures above.
 Worst endpoints
 ---------------
 
-Tile, from its sign-off reports (the five worst that each report lists):
+Sign-off's reports list five endpoints of each group, so ``make
+worst-endpoints`` lists ten. It times the netlist that sign-off timed, with
+sign-off's parasitics of each corner and the project's constraints, on
+OpenSTA, one level and corner a session. Its worst slack agrees with
+sign-off's within 0.2 ps in every case (tile 46.79, 12.56 and 25.02 ps, the
+same; top 31.84 against 31.90 ps at SS, 3.88 against 3.70 ps at FF, 13.46
+against 13.46 ps at TT). The layout tool's timer, given the same inputs, put
+output-port paths with a reference-pin delay 17 to 52 ps and some
+multi-input arcs (OA332x1, AO32x1) about 10 ps away from sign-off's, so the
+script runs on OpenSTA. Flat timing stays on the layout tool's timer. On
+OpenSTA it read 30.5 ps of setup and 22.4 ps of hold at SS (layout tool
+29.6 and 22.0 ps), 244.9 ps of shift-mode setup at SS (238.4 ps) and
+14.3 ps of hold at TT (14.1 ps). Each run took about 6 minutes, though,
+and the functional run at TT stopped in its path listing with a Tcl error
+(can't read "stapoint"), so it was not adopted.
+
+Tile, functional mode (instance suffixes left out):
 
 .. code-block:: text
 
-   setup, func, SS
-     46.8 ps  scan_in[4]  -> g_stage[2].g_switch[32].g_cone.shadow
-     47.5 ps  scan_in[1]  -> g_stage[8].g_switch[64].g_cone.shadow
-     56.3 ps  scan_in[2]  -> g_stage[6].g_switch[66].g_cone.shadow
-     57.9 ps  scan_in[3]  -> g_stage[3].g_switch[32].g_cone.active
-     58.2 ps  rst_n       -> g_stage[0].g_switch[9].g_cone.active
-   hold, func, FF
-     12.6 ps  g_stage[0].g_switch[2].active  -> g_stage[2].g_switch[96].active
-     13.7 ps  g_stage[1].g_switch[13].active -> g_stage[2].g_switch[101].active
-     13.9 ps  g_stage[1].g_switch[3].active  -> g_stage[0].g_switch[2].shadow
-     14.4 ps  g_stage[1].g_switch[15].active -> g_stage[2].g_switch[72].active
-     14.8 ps  g_stage[1].g_switch[4].active  -> g_stage[2].g_switch[98].active
-   hold, func, TT
-     25.0 ps  g_stage[0].g_switch[2].active  -> g_stage[2].g_switch[96].active
-     25.3 ps  g_stage[1].g_switch[3].active  -> g_stage[0].g_switch[2].shadow
-     26.5 ps  g_stage[8].g_switch[122].shadow -> g_stage[9].g_switch[120].active
-     26.6 ps  g_stage[1].g_switch[13].active -> g_stage[2].g_switch[101].active
-     26.7 ps  g_stage[0].g_switch[4].active  -> input_q[10]
+   setup, SS
+     46.8 ps  scan_in[4] -> g_stage[2].g_switch[32].g_cone.shadow/SI
+     47.5 ps  scan_in[1] -> g_stage[8].g_switch[64].g_cone.shadow/SI
+     56.3 ps  scan_in[2] -> g_stage[6].g_switch[66].g_cone.shadow/SI
+     57.9 ps  scan_in[3] -> g_stage[3].g_switch[32].g_cone.active/SI
+     58.2 ps  rst_n      -> g_stage[0].g_switch[9].g_cone.active/D
+     58.2 ps  rst_n      -> g_stage[0].g_switch[6].g_cone.active/D
+     59.2 ps  rst_n      -> g_stage[0].g_switch[8].g_cone.active/D
+     59.4 ps  rst_n      -> g_stage[0].g_switch[5].g_cone.active/D
+     59.8 ps  rst_n      -> g_stage[0].g_switch[7].g_cone.active/D
+     61.3 ps  rst_n      -> g_stage[1].g_switch[68].g_cone.active/D
+   hold, FF
+     12.6 ps  g_stage[0].g_switch[2].active   -> g_stage[2].g_switch[96].active/SI
+     13.7 ps  g_stage[1].g_switch[13].active  -> g_stage[2].g_switch[101].active/SI
+     13.9 ps  g_stage[1].g_switch[3].active   -> g_stage[0].g_switch[2].shadow/SI
+     14.4 ps  g_stage[1].g_switch[15].active  -> g_stage[2].g_switch[72].active/SI
+     14.8 ps  g_stage[1].g_switch[4].active   -> g_stage[2].g_switch[98].active/SI
+     15.3 ps  g_stage[11].g_switch[1].active  -> g_stage[11].g_switch[1].shadow/SI
+     15.6 ps  g_stage[5].g_switch[101].shadow -> g_stage[6].g_switch[104].active/SI
+     15.7 ps  g_stage[11].g_switch[0].active  -> cfg_swap_q/SI
+     15.7 ps  g_stage[0].g_switch[4].active   -> input_q[10]/SI
+     15.8 ps  g_stage[4].g_switch[54].active  -> g_stage[3].g_switch[62].active/SI
+   hold, TT
+     25.0 ps  g_stage[0].g_switch[2].active   -> g_stage[2].g_switch[96].active/SI
+     25.3 ps  g_stage[1].g_switch[3].active   -> g_stage[0].g_switch[2].shadow/SI
+     26.5 ps  g_stage[8].g_switch[122].shadow -> g_stage[9].g_switch[120].active/SI
+     26.6 ps  g_stage[1].g_switch[13].active  -> g_stage[2].g_switch[101].active/SI
+     26.7 ps  g_stage[0].g_switch[4].active   -> input_q[10]/SI
+     27.5 ps  g_stage[1].g_switch[15].active  -> g_stage[2].g_switch[72].active/SI
+     27.8 ps  g_stage[1].g_switch[4].active   -> g_stage[2].g_switch[98].active/SI
+     27.9 ps  g_stage[11].g_switch[1].active  -> g_stage[11].g_switch[1].shadow/SI
+     28.2 ps  cfg_data[21]                    -> cfg_data_q[21]/D
+     28.3 ps  g_stage[8].g_switch[74].shadow  -> g_stage[8].g_switch[76].active/SI
 
-The tile's setup is set by the scan hops that arrive from the previous
-tile's lockup latch on the falling edge, and its hold by scan-chain hops
-between neighbouring flops, whose only delay is the clock-to-QN of the
-first.
+The tile's setup is set by the scan inputs, whose 650 ps budget counts from
+the reference register while the capture flop is clocked 33 ps earlier and
+the input buffer and three hold buffers take 123 ps, and then by the reset's
+450 ps budget and its 270 ps fanout into the synchronous-reset gates. Its
+hold is set by scan hops between neighbouring flops, where only the
+clock-to-QN of the first (42 ps at FF) covers a capture clock 19 ps later
+on another gate's branch, the 8 ps uncertainty and the flop's hold time.
+``cfg_data[21]`` is the only port path among them, with a 0 ps early budget
+covered by the input buffer and its hold buffers.
 
-Top, from its sign-off reports (the five worst of the core clock's group,
-and the test clock's worst where it is lower):
+Top, functional mode, the core clock's groups and the test clock's worst:
 
 .. code-block:: text
 
-   setup, func, SS
-     31.9 ps  pkt_in_tvalid  -> u_rx.count[1]
+   setup, SS
+     31.8 ps  pkt_in_tvalid  -> u_rx.count[1]
      34.3 ps  pkt_out_tready -> u_tx.read_place
-     37.9 ps  pkt_in_tvalid  -> u_rx.in_ready
-     39.8 ps  pkt_out_tready -> u_tx.out_data[8]
+     37.8 ps  pkt_in_tvalid  -> u_rx.in_ready
+     39.7 ps  pkt_out_tready -> u_tx.out_data[8]
      40.3 ps  pkt_out_tready -> u_tx.reply_sent
-   hold, func, FF
-      3.7 ps  pkt_in_tdata[63] -> u_rx.entry_data[63]
-      4.0 ps  pkt_in_tdata[63] -> u_rx.entry_data[127]
-      4.5 ps  pkt_in_tdata[37] -> u_rx.entry_data[37]
-      4.6 ps  pkt_in_tdata[24] -> u_rx.entry_data[88]
-      4.9 ps  pkt_in_tdata[46] -> u_rx.entry_data[46]
-      7.2 ps  tdi              -> u_tap.ir_shift[3]   (tck)
-   hold, func, TT
-     13.5 ps  tdi              -> u_tap.ir_shift[3]   (tck)
+     40.6 ps  pkt_out_tready -> u_tx.out_data[14]
+     40.8 ps  pkt_out_tready -> u_tx.out_data[1]
+     40.8 ps  pkt_out_tready -> u_tx.out_data[0]
+     40.9 ps  pkt_out_tready -> u_tx.out_data[6]
+     41.2 ps  pkt_out_tready -> u_tx.out_data[13]
+    207.6 ps  rst_n          -> pkt_in_tready             (max delay)
+    258.3 ps  u_tap.mbist_select[2] -> u_mbist.bist_sel[5] (max delay)
+   hold, FF
+      3.9 ps  pkt_in_tdata[63] -> u_rx.entry_data[63]
+      4.2 ps  pkt_in_tdata[63] -> u_rx.entry_data[127]
+      4.7 ps  pkt_in_tdata[37] -> u_rx.entry_data[37]
+      4.8 ps  pkt_in_tdata[24] -> u_rx.entry_data[88]
+      5.1 ps  pkt_in_tdata[46] -> u_rx.entry_data[46]
+      5.2 ps  pkt_in_tdata[42] -> u_rx.entry_data[42]
+      5.2 ps  pkt_in_tdata[4]  -> u_rx.entry_data[68]
+      5.2 ps  pkt_in_tdata[4]  -> u_rx.entry_data[4]
+      5.3 ps  pkt_in_tdata[37] -> u_rx.entry_data[101]
+      5.3 ps  pkt_in_tdata[34] -> u_rx.entry_data[98]
+      7.2 ps  tdi              -> u_tap.ir_shift[3]        (tck)
+   hold, TT
+     13.5 ps  tdi              -> u_tap.ir_shift[3]        (tck)
      18.0 ps  pkt_in_tdata[63] -> u_rx.entry_data[63]
-     18.9 ps  pkt_in_tdata[63] -> u_rx.entry_data[127]
-     19.2 ps  pkt_in_tdata[24] -> u_rx.entry_data[88]
+     18.8 ps  pkt_in_tdata[63] -> u_rx.entry_data[127]
+     19.1 ps  pkt_in_tdata[24] -> u_rx.entry_data[88]
      19.2 ps  pkt_in_tdata[37] -> u_rx.entry_data[37]
-
-Flat timing lists the same endpoints within 1 ps at every corner (SS setup
-29.6 ps at ``u_tx.read_place``, FF hold 4.4 ps and TT hold 14.1 ps at the
-same ports).
+     19.4 ps  pkt_in_tdata[46] -> u_rx.entry_data[46]
+     19.6 ps  pkt_in_tdata[4]  -> u_rx.entry_data[4]
+     19.6 ps  pkt_in_tdata[4]  -> u_rx.entry_data[68]
+     19.7 ps  pkt_in_tdata[37] -> u_rx.entry_data[101]
+     19.7 ps  pkt_in_tdata[42] -> u_rx.entry_data[42]
+     19.8 ps  pkt_in_tdata[46] -> u_rx.entry_data[110]
 
 The top's setup is set by the packet ports' 520 ps budgets into the stream
-registers, and its FF hold by the packet inputs, whose budget allows 0 ps
-from the mean clock arrival: the port buffer and wire to ``u_rx.entry_data``
-are all that covers the skew of those registers against the mean and the
-8 ps uncertainty. Each hold endpoint above is a port path, and the internal
-paths start at 10.5 ps (flat timing's split by place).
+registers, which are clocked about 84 ps ahead of the reference register
+and carry two hold buffers (77 ps) on each path. Its FF hold is set by the
+packet inputs, whose budget allows 0 ps from the reference point, while
+``u_rx.entry_data`` is clocked 48 ps behind it and needs 8 ps of
+uncertainty and 8 ps of hold time: the port buffer, three hold buffers and
+one AO32 gate (67 ps) are all that cover it. At TT the test clock's
+``tdi`` input, with a 0 ps budget and only an input buffer and one gate,
+comes first. Each hold endpoint above is a port path.
 
 What was not done, and what would be tried next
 -----------------------------------------------
@@ -221,8 +273,9 @@ What was not done, and what would be tried next
   margin on the packet inputs alone (about 10 ps more, one or two delay
   buffers on each of 67 port nets), which needs the top's route and sign-off
   again. It was not run here.
-* The ten worst endpoints were not listed: the sign-off reports give five
-  of each, and flat timing's log five.
+* Only functional mode was listed ten deep. The BIST mode's worst figures
+  equal the functional ones in sign-off (31.9 ps and 3.7 ps), and shift
+  mode's worst setup at the top is 258 ps.
 * The tile's worst feed pattern keeps 0.019 points of drop. Widening the M5
   straps between the M6 pairs at the north rows, where the worst node lies,
   is the next step if the power rises.

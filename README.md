@@ -121,10 +121,14 @@ shift through every chain of both final netlists, BIST of all six SRAMs
 through the TAP on the final top netlist, the four-state reset simulation
 and the layout targets), `make flat-timing` (the top with its eight tiles
 as routed netlists, every mode at SS, TT and FF), `make tile-ir-feeds` (the
-tile's drop at each pattern of the top's feed points, as sign-off runs)
-and `make ir-maps` (the picture below and
-[its tile twin](doc/images/trace_tile_ir.png)). `make checks-test` and
-`make flat-timing-test` must see the checks fail on planted faults.
+tile's drop at each pattern of the top's feed points, as sign-off runs),
+`make ir-maps` (the picture below and
+[its tile twin](doc/images/trace_tile_ir.png)) and `make worst-endpoints`
+(the ten worst endpoints of each group at each level, on sign-off's
+parasitics). `make checks-test` and `make flat-timing-test` must see the
+checks fail on planted faults. `make signoff` judges the release bars
+(`signoff run --release`, nothing open); `make signoff SIGNOFF_RELEASE=`
+accepts the misses that signoff/pending lists.
 `signoff run signoff/NAME.toml` runs the whole sign-off of one level.
 Build output goes to `build/`.
 
