@@ -125,5 +125,14 @@ Area is the cell area with taps, and its share of the core.
      - 0, 0
      - as 010 and 011
 
+   * - 014 release 1.0, release sign-off and clean-clone ``make signoff``
+     - tile and top GDS of 010 and 011, rebuilt, release sign-off (PASS)
+     - tile 46.8 ps, top 31.9 ps
+     - 0
+     - tile 12.6 ps, top 3.7 ps at FF
+     - 0
+     - 0, 0
+     - as 010 and 011
+
 ``signoff.csv`` holds the figures that sign-off's record check compares
 with later runs. Renew it with ``--record`` after a change that moves them.

@@ -21,29 +21,34 @@ record of each run that decided something.
 
 ## Status
 
-Release 1.0 is not made yet. Both levels pass their whole sign-off runs
-with power taken over the workload's peak window and `scan_en` timed in
-shift mode. `signoff run --release` passes at the tile (28 checks passed,
-6 not applicable) but has not been run at the top, and `make signoff` has
-not been run from a clean clone since these changes.
-The layouts are those of the last clean-clone rebuild (commit `84f3bcf`,
-bit for bit the signed-off ones); the changes since then touch the bench,
-the sign-off configuration and the shift mode of the constraints, which
-layout does not read.
+Release 1.0 is commit `762e128`, and it is signed off. `signoff run
+--release` gives SIGNOFF PASS at both levels with nothing open, and
+`make signoff` from a clean clone of that commit rebuilt both layouts
+(the same final DEF and netlists byte for byte), passed the release
+sign-off of both levels and every own check, and wrote the hand-off views
+in 136 minutes (record 014). Commits after `762e128` change only the
+README, the run records and the top's drop map, which was drawn again
+from the clean-clone run.
 
-| Level | Sign-off | Run |
+| Level | Release sign-off | Run |
 |---|---|---|
-| `trace_tile` | SIGNOFF PASS (27 checks passed, 7 not applicable) | whole run with `--record` at commit `43f4924`, record 013 |
-| `trace_router` | SIGNOFF PASS (29 checks passed, 5 not applicable) | whole run with `--record` at commit `43f4924`, record 013 |
+| `trace_tile` | SIGNOFF PASS (28 checks passed, 6 not applicable) | `--release` in the working checkout at `762e128`, record 014 |
+| `trace_router` | SIGNOFF PASS (30 checks passed, 4 not applicable) | `--release` in the working checkout at `762e128`, record 014 |
+| both | SIGNOFF PASS (tile 27, top 29 passed; the lock was not beside the clone, so not compared) | `make signoff` from a clean clone of `762e128`, record 014 |
+
+The hand-off views are built by `make handoff` into `build/handoff/`, and
+the [integration notes](doc/integration.rst) tell you how to place,
+power, clock and test the router.
 
 The RTL is frozen at commit `32616af`. Later RTL changes need a reason
 from a report, a review or a failing test (see the plan's section on the
 RTL freeze).
 
 Targets against measured results. The sign-off figures come from the
-whole runs of both levels at commit `43f4924`, and the remaining figures
-from the project's own checks on the same layouts (`make targets`,
-`make flat-timing`, `make tile-ir-feeds`).
+release runs of both levels at commit `762e128`, and the remaining figures
+from the project's own checks in the clean-clone `make signoff` of the
+same commit (`make targets`, `make flat-timing`, `make tile-ir-feeds`),
+all in record 014.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -51,17 +56,17 @@ from the project's own checks on the same layouts (`make targets`,
 | Route-engine table step | one a cycle | 14,336 cycles for 14,336 steps | bench `workload` |
 | Full swap, cycles times engines | at most 22,000 | 8,596 x 2 = 17,192 | bench `workload` |
 | Swap at 1, 3, 4 engines | 21,000/`ENGINES` | 17,168, 6,455, 4,317 | `tests/engines/run.sh` |
-| Static drop, tile | 0.6% at peak workload power | 0.560% (VSS), 0.485% (VDD) at 5.51 mW; at the four feed patterns of the top at most 0.581% (VSS) | tile sign-off; `make tile-ir-feeds`, record 013 |
-| Static drop, top | 1.8% at peak workload power | 1.127% (VSS), 0.984% (VDD) at 123.9 mW with the tiles at 5.51 mW; the whole run, which counted the tiles at their earlier 5.42 mW, read 1.127% at 123.2 mW | top power and drop run, and top sign-off, record 013 |
+| Static drop, tile | 0.6% at peak workload power | 0.560% (VSS), 0.485% (VDD) at 5.51 mW; at the four feed patterns of the top at most 0.581% (VSS) | tile sign-off; `make tile-ir-feeds`, record 014 |
+| Static drop, top | 1.8% at peak workload power | 1.127% (VSS), 0.984% (VDD) at 123.9 mW with the tiles at 5.51 mW | top sign-off, record 014 |
 | Tile utilization, routed | 50% | 50.6% | `make targets` |
 | Channels between tiles | at most 10 um | 5.778 um | `make targets` on the routed top |
 | SLVT share | at most 35% at each level | 0% at both | `make targets` |
-| Setup and hold, tile, every mode and corner | not negative | setup 46.8 ps (SS), hold 12.6 ps (FF), 25.0 ps (TT); `scan_en` timed in shift | tile sign-off, record 013 |
-| Setup and hold, top, every mode and corner | not negative | setup 31.9 ps (SS, func and mbist), hold 3.7 ps (FF), 13.5 ps (TT); `scan_en` timed in shift | top sign-off, record 013 |
-| Setup and hold, flat across the hierarchy | not negative | setup 29.6 ps (SS), hold 4.4 ps (FF), 14.1 ps (TT), every mode | `make flat-timing`, record 013 |
+| Setup and hold, tile, every mode and corner | not negative | setup 46.8 ps (SS), hold 12.6 ps (FF), 25.0 ps (TT); `scan_en` timed in shift | tile sign-off, record 014 |
+| Setup and hold, top, every mode and corner | not negative | setup 31.9 ps (SS, func and mbist), hold 3.7 ps (FF), 13.5 ps (TT); `scan_en` timed in shift | top sign-off, record 014 |
+| Setup and hold, flat across the hierarchy | not negative | setup 29.6 ps (SS), hold 4.4 ps (FF), 14.1 ps (TT), every mode | `make flat-timing`, record 014 |
 | Keep-outs | no cells, no metal below M8 | clear at both levels | `make targets` (tile GDS and DEF, routed top DEF) |
 | Clock-pin slew | 60 ps at TT (sign-off's clocks check) | top 36.1 ps | top sign-off |
-| Cells | tile 26,000, top 15,000 (estimates) | tile 8,240 synthesized (locked plan 16,600); top 31,275 synthesized (locked plan 30,000, bound 45,000) | sign-off size check |
+| Cells | tile 26,000, top 15,000 (estimates) | tile 8,232, top 31,275 (synthesized, buffers and ties aside; locked plans 16,600 and 30,000, bound 45,000) | sign-off size check |
 
 The cell estimates of the specification are far above what the function
 needs. The plan's section on sizes records the measured sizes and the
@@ -86,8 +91,16 @@ are known and left as they are:
   SRAM model reads some pins after the clock edge (record 012). Sign-off's
   gate simulation passes, and the project's BIST check runs on the other
   simulator.
-* The hand-off views are built by `make handoff` but not yet released:
-  see the [integration notes](doc/integration.rst).
+* The integration notes list what the views' read-back did not check
+  (TT and FF Liberty against the LEF, the netlists with supplies, DRC and
+  LVS of the copied GDS, and the top model's missing `-through` and `-to`
+  exceptions).
+* The layout tool's timer differs from sign-off's by 10 to 50 ps on
+  output ports with a reference-pin delay and on some multi-input arcs
+  (see [tools/README.rst](tools/README.rst)). The ten-worst lists run on
+  OpenSTA, which agrees with sign-off within 0.2 ps; flat timing stays on
+  the layout tool, whose figures lie within 1 ps of OpenSTA's at SS and TT
+  hold but 6.5 ps apart on shift-mode setup.
 
 ## Using the repository
 
