@@ -8,6 +8,7 @@ include scripts/checks.mk
 include scripts/flat.mk
 include scripts/ir.mk
 include scripts/worst.mk
+include tools/top_eco.mk
 include tools/handoff.mk
 
 .PHONY: test test-model test-engine test-tile test-spine test-bist test-smoke test-rules
@@ -70,10 +71,10 @@ test-rules:
 	  grep 'route cycles' $$log; tail -1 $$log; \
 	done
 
-# Both levels from the sources to GDS, the whole sign-off of each, and the
-# project's own checks on the final layouts. Sign-off runs one level at a
-# time; every step runs even when an earlier one fails, and the target
-# fails if any did.
+# Both levels from the sources to GDS, the hold ECO on the routed top, the
+# whole sign-off of the tile and of the ECO, and the project's own checks
+# on the final layouts. Sign-off runs one level at a time; every step runs
+# even when an earlier one fails, and the target fails if any did.
 .PHONY: signoff layouts own-checks
 SIGNOFF_THREADS ?= 8
 
@@ -89,14 +90,22 @@ layouts:
 
 own-checks: checks checks-test flat-timing flat-timing-test bist-gate bist-gate-test tile-feeds tile-ir-feeds
 
+# Checks and views of the ECO top
+SIGNOFF_ECO_VARIABLES = TOP_FINAL_NETLIST=$(ECO_BUILD)/final.v TOP_FINAL_DEF=$(ECO_BUILD)/final.def \
+  IR_TOP_DEF=$(ECO_BUILD)/final.def IR_TOP_RUN=$(BUILD)/signoff/trace_router_eco \
+  FLAT_TOP_SIGNOFF=$(BUILD)/signoff/trace_router_eco WORST_TOP_RUN=trace_router_eco \
+  TOP_LAYOUT=$(ECO_BUILD) TOP_LAYOUT_DB=$(ECO_BUILD)/eco.odb
+
 signoff: layouts
 	@mkdir -p $(BUILD)/signoff
 	@failed=""; \
-	for level in trace_tile trace_router; do \
+	$(MAKE) --no-print-directory top-eco || failed="$$failed top-eco"; \
+	for level in trace_tile trace_router_eco; do \
 	  echo "== sign-off: $$level"; \
 	  signoff run signoff/$$level.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$$level \
 	    > $(BUILD)/signoff/$$level.log 2>&1 || failed="$$failed $$level"; \
 	  grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF' $(BUILD)/signoff/$$level.log; \
 	done; \
-	$(MAKE) --no-print-directory -k own-checks ir-maps worst-endpoints handoff || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory -k own-checks ir-maps worst-endpoints handoff $(SIGNOFF_ECO_VARIABLES) \
+	  || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi

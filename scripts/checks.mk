@@ -21,7 +21,8 @@ TOP_FINAL_DEF ?= $(BUILD)/trace_router/final.def
 TARGETS_TILE_LEF ?= $(TOP_TILE_LEF)
 LATENCY_BLOCK_SIZE ?= --lanes-per-block 64 --inputs-per-block 256
 
-.PHONY: checks checks-test scan-shift-tile scan-shift-top scan-shift-test reset-x reset-x-test targets targets-test
+.PHONY: checks checks-test scan-shift-tile scan-shift-top scan-shift-test reset-x reset-x-test reset-x-gate \
+  reset-x-gate-test targets targets-test
 
 # LVT cell models
 # The kit has Verilog for its RVT cells only. The LVT cells have the same
@@ -116,6 +117,32 @@ reset-x:
 	@grep 'reset x' $(CHECKS_BUILD)/reset_x/reset_x.log
 	@tail -1 $(CHECKS_BUILD)/reset_x/reset_x.log | grep '^BENCH PASS'
 
+# The same check on the routed top and tiles
+reset_x_gate_sim = $(SIM_RUN) $(SIM_GATE_OPTIONS) tests/reset_x/reset_x_tb.sv $(1) $(TILE_FINAL_NETLIST) \
+  $(GATE_MODELS) $(KIT_SRAM_MODELS) --top reset_x_tb
+
+reset-x-gate: $(TOP_FINAL_NETLIST) $(TILE_FINAL_NETLIST) $(LVT_CELL_MODELS)
+	@echo "== four-state reset: control outputs of the trace_router final netlist"
+	@mkdir -p $(CHECKS_BUILD)/reset_x_gate
+	@$(call reset_x_gate_sim,$(TOP_FINAL_NETLIST)) > $(CHECKS_BUILD)/reset_x_gate/reset_x.log 2>&1 \
+	  || { grep -v warning $(CHECKS_BUILD)/reset_x_gate/reset_x.log | tail -20; exit 1; }
+	@grep 'reset x' $(CHECKS_BUILD)/reset_x_gate/reset_x.log
+	@tail -1 $(CHECKS_BUILD)/reset_x_gate/reset_x.log | grep '^BENCH PASS'
+
+# The gate-level check must fail on a netlist whose reply-valid output
+# buffer has an undriven input
+reset-x-gate-test: $(TOP_FINAL_NETLIST) $(TILE_FINAL_NETLIST) $(LVT_CELL_MODELS)
+	@echo "== four-state reset on a netlist with an undriven output buffer"
+	@mkdir -p $(CHECKS_BUILD)/reset_gate_fault
+	@python3 tests/cases/reset_x_gate_fault.py $(TOP_FINAL_NETLIST) pkt_out_tvalid \
+	  $(CHECKS_BUILD)/reset_gate_fault/trace_router.v
+	@if $(call reset_x_gate_sim,$(CHECKS_BUILD)/reset_gate_fault/trace_router.v) \
+	  > $(CHECKS_BUILD)/reset_gate_fault/reset_x.log 2>&1; then \
+	  echo "the gate-level reset check passed an undriven output buffer"; exit 1; fi
+	@grep -m 2 'pkt_out_tvalid is' $(CHECKS_BUILD)/reset_gate_fault/reset_x.log
+	@grep 'unknown samples' $(CHECKS_BUILD)/reset_gate_fault/reset_x.log
+	@echo "reset x: the undriven output buffer fails the gate-level check"
+
 # The reset check must fail on a step counter whose tag has no reset
 reset-x-test:
 	@echo "== four-state reset with a step counter left out of reset"
@@ -184,6 +211,6 @@ targets-test: $(TILE_FINAL_DEF) $(TILE_FINAL_GDS) $(TOP_PLACED_DEF)
 	@echo "targets: every planted fault found"
 
 # Every project check, and each one's failure on a bad input
-checks: scan-shift-tile scan-shift-top bist-gate reset-x targets
+checks: scan-shift-tile scan-shift-top bist-gate reset-x reset-x-gate targets
 
-checks-test: scan-shift-test bist-gate-test reset-x-test targets-test
+checks-test: scan-shift-test bist-gate-test reset-x-test reset-x-gate-test targets-test

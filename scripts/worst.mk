@@ -7,6 +7,9 @@ WORST_LEVELS ?= trace_tile trace_router
 WORST_CORNERS ?= SS FF TT
 WORST_MODE ?= func
 
+# Sign-off run of the top: the release's, or its ECO's
+WORST_TOP_RUN ?= trace_router
+
 .PHONY: worst-endpoints
 
 # List the ten worst endpoints of every path group, setup at SS and hold
@@ -20,9 +23,10 @@ worst-endpoints:
 	  log=$(WORST_BUILD)/logs/$$name.log; \
 	  echo "== worst endpoints: $$level $(WORST_MODE) $$corner"; \
 	  start=$$(date +%s); \
+	  run=$$level; [ $$level = trace_router ] && run=$(WORST_TOP_RUN); \
 	  WORST_LEVEL=$$level WORST_CORNER=$$corner SIGNOFF_MODE=$(WORST_MODE) \
-	    WORST_NETLIST=$(WORST_SIGNOFF)/$$level/layout/final.v \
-	    WORST_SPEF=$(WORST_SIGNOFF)/$$level/parasitics/$$corner.spef \
+	    WORST_NETLIST=$(WORST_SIGNOFF)/$$run/layout/final.v \
+	    WORST_SPEF=$(WORST_SIGNOFF)/$$run/parasitics/$$corner.spef \
 	    WORST_SDC=constraints/$$level.sdc WORST_TILE_VIEWS=$(WORST_TILE_VIEWS) \
 	    WORST_REPORT=$(WORST_BUILD)/$$name.txt \
 	    $(TIMER_RUN) scripts/worst_endpoints.tcl > $$log 2>&1; \
