@@ -13,7 +13,7 @@ ECO_SLACK_PS = 10
 ECO_LIST_BUILD = $(BUILD)/trace_router_eco_list
 ECO_MODES = func shift mbist
 
-.PHONY: top-eco-list top-eco top-eco-gds
+.PHONY: top-eco-list top-eco top-eco-picture
 
 # One listing of the release's hold or setup endpoints
 # $(1) corner, $(2) mode, $(3) listing name, $(4) pins to add
@@ -57,4 +57,16 @@ $(ECO_BUILD)/final.gds: flow/top_gds.py $(ECO_BUILD)/final.def $(TOP_TILE_GDS)
 	  > $(ECO_LOGS)/gds.log 2>&1 || { tail -30 $(ECO_LOGS)/gds.log; exit 1; }
 	@grep '^gds: ' $(ECO_LOGS)/gds.log
 
-top-eco: $(ECO_BUILD)/final.gds
+top-eco: $(ECO_BUILD)/final.gds doc/images/trace_router_eco.png
+
+# Picture of the delay cells beside the packet inputs' registers
+doc/images/trace_router_eco.png: $(ECO_BUILD)/final.def flow/top_eco_picture.tcl
+	@echo "== top eco picture"
+	@mkdir -p doc/images $(ECO_LOGS)
+	@TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_PICTURE_DEF=$(ECO_BUILD)/final.def TOP_PICTURE=$@ \
+	  TOP_PICTURE_WIDTH=800 $(VIEWER_RUN) flow/top_eco_picture.tcl > $(ECO_LOGS)/picture.log 2>&1 < /dev/null \
+	  || { tail -30 $(ECO_LOGS)/picture.log; exit 1; }
+	@grep '^== trace_router' $(ECO_LOGS)/picture.log
+	@test -s $@
+
+top-eco-picture: doc/images/trace_router_eco.png
