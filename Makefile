@@ -42,7 +42,7 @@ test: test-model test-engine test-tile test-spine test-bist test-smoke test-rule
 # coverage and mutants, and at the top the goals that the bench's figures
 # measure. The tile's only goal is its outline, which the placement check
 # measures, so only the whole run judges it.
-.PHONY: front-tile front-top top-early ci
+.PHONY: front-tile front-top front-eco top-early ci
 SIGNOFF_FRONT ?= lock,design,bench,coverage,mutants
 SIGNOFF_FRONT_TOP ?= $(SIGNOFF_FRONT),goals
 
@@ -54,8 +54,14 @@ front-top:
 	@echo "== sign-off front checks: trace_router"
 	signoff run signoff/trace_router.toml --only $(SIGNOFF_FRONT_TOP) --out $(BUILD)/signoff/trace_router.front
 
+# The ECO's configuration, which judges a layout that only make signoff
+# builds
+front-eco:
+	@echo "== sign-off configuration: trace_router_eco"
+	signoff validate signoff/trace_router_eco.toml
+
 # Everything that CI runs
-ci: test front-tile front-top tile-flow top-flow top-early
+ci: test front-tile front-top front-eco tile-flow top-flow top-early
 
 test-smoke:
 	$(call unit_test,trace_router_smoke)
