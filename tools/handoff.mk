@@ -1,8 +1,18 @@
 # Hand-off views of both levels
 
 BUILD ?= build
-HANDOFF = $(BUILD)/handoff
+HANDOFF ?= $(BUILD)/handoff
 HANDOFF_JOBS ?= 4
+
+# Top layout and its sign-off report
+# An ECO names its own folder and database here, for example
+# TOP_LAYOUT=$(BUILD)/trace_router_eco TOP_LAYOUT_DB=$(BUILD)/trace_router_eco/eco.odb.
+# Sign-off's run folder takes the layout folder's name.
+TOP_LAYOUT ?= $(BUILD)/trace_router
+TOP_LAYOUT_DB ?= $(TOP_LAYOUT)/7_final.odb
+TOP_SIGNOFF_REPORT ?= $(BUILD)/signoff/$(notdir $(TOP_LAYOUT))/report.json
+HANDOFF_SETTINGS = BUILD=$(BUILD) HANDOFF=$(HANDOFF) TOP_LAYOUT=$(TOP_LAYOUT) TOP_LAYOUT_DB=$(TOP_LAYOUT_DB) \
+  TOP_SIGNOFF_REPORT=$(TOP_SIGNOFF_REPORT)
 
 ifeq ($(HANDOFF_ALONE),)
 
@@ -12,7 +22,7 @@ ifeq ($(HANDOFF_ALONE),)
 # only as files. The layouts' sources are often newer than the signed-off
 # databases, and the flow's own rules would then rebuild them.
 handoff handoff-test:
-	@$(MAKE) --no-print-directory -f tools/handoff.mk HANDOFF_ALONE=1 BUILD=$(BUILD) -j $(HANDOFF_JOBS) -O $@-alone
+	@$(MAKE) --no-print-directory -f tools/handoff.mk HANDOFF_ALONE=1 $(HANDOFF_SETTINGS) -j $(HANDOFF_JOBS) -O $@-alone
 
 else
 
@@ -36,12 +46,16 @@ EXTRACT ?= openroad
 EXTRACT_RUN = $(EXTRACT) -no_splash -threads 1 -exit
 HANDOFF_PNR_RUN = $(PNR) -threads 1 -exit
 
-# Routed layouts and the tile's own views
+# Run the timer on one thread, so that HANDOFF_JOBS bounds the load
+HANDOFF_TIMER_RUN = $(TIMER) -no_splash -threads 1 -exit
+
+# Routed tile and its own views
 TILE_LAYOUT = $(BUILD)/trace_tile
-TOP_LAYOUT = $(BUILD)/trace_router
 TILE_LAYOUT_VIEWS = $(TILE_LAYOUT)/views
 TILE_HANDOFF = $(HANDOFF)/trace_tile
 TOP_HANDOFF = $(HANDOFF)/trace_router
+SIGNOFF_REPORT_trace_tile = $(BUILD)/signoff/trace_tile/report.json
+SIGNOFF_REPORT_trace_router = $(TOP_SIGNOFF_REPORT)
 
 # Kit files
 KIT_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -65,12 +79,22 @@ define handoff_step
 	@grep -E '$(3)' $(HANDOFF_LOGS)/$(1).log
 endef
 
+# Note which top layout the views come from
+# A change of layout must rebuild the top's views even where the other
+# layout's files are older than them.
+TOP_SOURCE = $(HANDOFF)/top_layout.txt
+
+.PHONY: handoff-always
+$(TOP_SOURCE): handoff-always
+	@mkdir -p $(@D)
+	@echo "$(TOP_LAYOUT) $(TOP_LAYOUT_DB)" | cmp -s - $@ || echo "$(TOP_LAYOUT) $(TOP_LAYOUT_DB)" > $@
+
 # Layouts as signed off
 $(TILE_HANDOFF)/trace_tile.gds: $(TILE_LAYOUT)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(TOP_HANDOFF)/trace_router.gds: $(TOP_LAYOUT)/final.gds
+$(TOP_HANDOFF)/trace_router.gds: $(TOP_LAYOUT)/final.gds $(TOP_SOURCE)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -91,23 +115,23 @@ $(TILE_HANDOFF)/trace_tile.v $(TILE_HANDOFF)/trace_tile_pg.v $(foreach corner,$(
 	  HANDOFF_LEFS="$(KIT_LEFS)" HANDOFF_THREADS=1 $(EXTRACT_RUN) flow/handoff_extract.tcl,^handoff: .*(without|parasitics in))
 
 $(TOP_HANDOFF)/trace_router.v $(TOP_HANDOFF)/trace_router_pg.v $(foreach corner,$(HANDOFF_CORNERS),$(TOP_HANDOFF)/trace_router_$(corner).spef) &: \
-  $(TOP_LAYOUT)/final.def $(TILE_HANDOFF)/trace_tile.lef flow/handoff_extract.tcl
+  $(TOP_LAYOUT)/final.def $(TOP_SOURCE) $(TILE_HANDOFF)/trace_tile.lef flow/handoff_extract.tcl
 	@echo "== handoff netlists and parasitics: trace_router"
 	$(call handoff_step,extract_trace_router,HANDOFF_LEVEL=trace_router HANDOFF_DIR=$(TOP_HANDOFF) HANDOFF_DEF=$< \
 	  HANDOFF_LEFS="$(KIT_LEFS) $(SRAM_LEFS) $(TILE_HANDOFF)/trace_tile.lef" HANDOFF_THREADS=1 $(EXTRACT_RUN) \
 	  flow/handoff_extract.tcl,^handoff: .*(without|parasitics in))
 
 # Top abstract
-$(TOP_HANDOFF)/trace_router.lef: $(TOP_LAYOUT)/7_final.odb flow/handoff_abstract.tcl
+$(TOP_HANDOFF)/trace_router.lef: $(TOP_LAYOUT_DB) $(TOP_SOURCE) flow/handoff_abstract.tcl
 	@echo "== handoff abstract: trace_router"
 	$(call handoff_step,abstract_trace_router,HANDOFF_DB=$< HANDOFF_LEF=$@ $(HANDOFF_PNR_RUN) flow/handoff_abstract.tcl,^handoff abstract)
 
 # Top timing model at each corner, each in a session of its own
-$(TOP_HANDOFF)/trace_router_%.lib: $(TOP_LAYOUT)/7_final.odb $(TOP_HANDOFF)/trace_router_%.spef $(TILE_HANDOFF)/trace_tile.lef \
+$(TOP_HANDOFF)/trace_router_%.lib: $(TOP_LAYOUT_DB) $(TOP_SOURCE) $(TOP_HANDOFF)/trace_router_%.spef $(TILE_HANDOFF)/trace_tile.lef \
   $(TILE_HANDOFF)/trace_tile_%.lib flow/handoff_model.tcl flow/top_libraries.tcl constraints/trace_router.sdc
 	@echo "== handoff timing model: trace_router $*"
 	$(call handoff_step,model_trace_router_$*,TOP_RESULTS=$(TOP_LAYOUT) TOP_TILE_VIEW_DIR=$(TILE_HANDOFF) TOP_THREADS=1 \
-	  TOP_CORNER=$* HANDOFF_SPEF=$(TOP_HANDOFF)/trace_router_$*.spef HANDOFF_LIB=$@ $(HANDOFF_PNR_RUN) flow/handoff_model.tcl,^handoff model)
+	  TOP_CORNER=$* HANDOFF_DB=$(TOP_LAYOUT_DB) HANDOFF_SPEF=$(TOP_HANDOFF)/trace_router_$*.spef HANDOFF_LIB=$@ $(HANDOFF_PNR_RUN) flow/handoff_model.tcl,^handoff model)
 
 # Standalone constraints of one mode and corner, from the project file as
 # it stands
@@ -119,7 +143,7 @@ $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: constraints/$(1).sdc scripts/handoff_sdc.tcl
 	$$(call handoff_step,sdc_$(1)_$(2)_$(3),HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) \
 	  HANDOFF_SDC=constraints/$(1).sdc HANDOFF_OUT=$$@ HANDOFF_LIBS="$(call level_libs,$(1),$(3))" \
 	  HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1).v HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef \
-	  $(TIMER_RUN) scripts/handoff_sdc.tcl,written to)
+	  $(HANDOFF_TIMER_RUN) scripts/handoff_sdc.tcl,written to)
 
 HANDOFF_SDC_FILES += $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc
 HANDOFF_SDC_CHECKS += handoff-check-sdc-$(1)-$(2)-$(3)
@@ -138,8 +162,8 @@ define handoff_check_sdc
 	@mkdir -p $(HANDOFF_LOGS)
 	@HANDOFF_LEVEL=$(2) HANDOFF_MODE=$(3) HANDOFF_CORNER=$(4) HANDOFF_SDC=$(5) \
 	  HANDOFF_LIBS="$(call level_libs,$(2),$(4))" HANDOFF_NETLIST=$(HANDOFF)/$(2)/$(2).v \
-	  HANDOFF_SPEF=$(HANDOFF)/$(2)/$(2)_$(4).spef HANDOFF_REPORT=$(BUILD)/signoff/$(2)/report.json \
-	  HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE) $(TIMER_RUN) scripts/handoff_check_sdc.tcl > $(HANDOFF_LOGS)/$(1).log 2>&1; \
+	  HANDOFF_SPEF=$(HANDOFF)/$(2)/$(2)_$(4).spef HANDOFF_REPORT=$(SIGNOFF_REPORT_$(2)) \
+	  HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE) $(HANDOFF_TIMER_RUN) scripts/handoff_check_sdc.tcl > $(HANDOFF_LOGS)/$(1).log 2>&1; \
 	  status=$$?; grep '^handoff check' $(HANDOFF_LOGS)/$(1).log; \
 	  if grep -E '^(Warning|Error)' $(HANDOFF_LOGS)/$(1).log; then echo "handoff check: FAIL $(2) $(3) $(4): the timer warned"; exit 1; fi; \
 	  exit $$status
@@ -148,11 +172,11 @@ endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES_$(level)),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
 
-# Layout-tool read-back of an abstract with its SS model
-# $(1) log name, $(2) level, $(3) LEF, $(4) layers blocked whole, $(5) keep-outs on each
+# Layout-tool read-back of an abstract with its model at one corner
+# $(1) log name, $(2) level, $(3) LEF, $(4) layers blocked whole, $(5) keep-outs on each, $(6) corner
 define handoff_check_lef
 	@mkdir -p $(HANDOFF_LOGS)
-	@HANDOFF_LEVEL=$(2) HANDOFF_LEF=$(3) HANDOFF_LIB=$(HANDOFF)/$(2)/$(2)_SS.lib HANDOFF_BLOCKED="$(4)" HANDOFF_KEEPOUTS=$(5) \
+	@HANDOFF_LEVEL=$(2) HANDOFF_LEF=$(3) HANDOFF_LIB=$(HANDOFF)/$(2)/$(2)_$(6).lib HANDOFF_BLOCKED="$(4)" HANDOFF_KEEPOUTS=$(5) \
 	  $(HANDOFF_PNR_RUN) flow/handoff_check_lef.tcl > $(HANDOFF_LOGS)/$(1).log 2>&1; \
 	  status=$$?; grep '^handoff lef' $(HANDOFF_LOGS)/$(1).log; \
 	  if grep -E '^\[(WARNING|ERROR)' $(HANDOFF_LOGS)/$(1).log; then echo "handoff lef: FAIL $(2): the layout tool warned"; exit 1; fi; \
@@ -168,18 +192,65 @@ define handoff_check_gds
 	  status=$$?; grep '^handoff gds' $(HANDOFF_LOGS)/$(1).log; exit $$status
 endef
 
-TILE_BLOCKED = M1 M2 M3 M4 M5 M6
-TOP_BLOCKED = M1 M2 M3 M4 M5 M6 M7
+# Timer read-back of a timing model in a netlist of its own, with the
+# functional SDC of its corner, slack against sign-off's
+# $(1) log name, $(2) level, $(3) corner, $(4) model
+define handoff_check_model
+	@mkdir -p $(HANDOFF_LOGS)
+	@HANDOFF_LEVEL=$(2) HANDOFF_CORNER=$(3) HANDOFF_MODEL=$(4) HANDOFF_LIBS="$(call cell_libs,$(3))" \
+	  HANDOFF_NETLIST=$(HANDOFF)/$(2)/$(2).v HANDOFF_SDC=$(HANDOFF)/$(2)/$(2)_func_$(3).sdc \
+	  HANDOFF_REPORT=$(SIGNOFF_REPORT_$(2)) HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE) HANDOFF_WORK=$(HANDOFF)/check \
+	  $(HANDOFF_TIMER_RUN) scripts/handoff_check_model.tcl > $(HANDOFF_LOGS)/$(1).log 2>&1; \
+	  status=$$?; grep '^handoff lib' $(HANDOFF_LOGS)/$(1).log; \
+	  if grep -E '^(Warning|Error)' $(HANDOFF_LOGS)/$(1).log; then echo "handoff lib: FAIL $(2) $(3): the timer warned"; exit 1; fi; \
+	  exit $$status
+endef
 
-.PHONY: handoff-check-lef-trace_tile handoff-check-lef-trace_router handoff-check-gds-trace_tile handoff-check-gds-trace_router
+BLOCKED_trace_tile = M1 M2 M3 M4 M5 M6
+BLOCKED_trace_router = M1 M2 M3 M4 M5 M6 M7
+KEEPOUTS_trace_tile = 0
+KEEPOUTS_trace_router = 8
 
-handoff-check-lef-trace_tile: $(TILE_HANDOFF)/trace_tile.lef $(TILE_HANDOFF)/trace_tile_SS.lib
-	@echo "== handoff read-back: trace_tile abstract"
-	$(call handoff_check_lef,check_lef_trace_tile,trace_tile,$<,$(TILE_BLOCKED),0)
+# Abstract and model read-backs of one level at one corner
+# $(1) level, $(2) corner
+define handoff_corner_checks
+HANDOFF_CORNER_CHECKS += handoff-check-lef-$(1)-$(2) handoff-check-model-$(1)-$(2)
 
-handoff-check-lef-trace_router: $(TOP_HANDOFF)/trace_router.lef $(TOP_HANDOFF)/trace_router_SS.lib
-	@echo "== handoff read-back: trace_router abstract"
-	$(call handoff_check_lef,check_lef_trace_router,trace_router,$<,$(TOP_BLOCKED),8)
+.PHONY: handoff-check-lef-$(1)-$(2) handoff-check-model-$(1)-$(2)
+handoff-check-lef-$(1)-$(2): $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1)_$(2).lib
+	@echo "== handoff read-back: $(1) abstract with the $(2) model"
+	$$(call handoff_check_lef,check_lef_$(1)_$(2),$(1),$$<,$(BLOCKED_$(1)),$(KEEPOUTS_$(1)),$(2))
+
+handoff-check-model-$(1)-$(2): $(HANDOFF)/$(1)/$(1)_$(2).lib $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_func_$(2).sdc
+	@echo "== handoff read-back: $(1) $(2) model"
+	$$(call handoff_check_model,check_model_$(1)_$(2),$(1),$(2),$$<)
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner_checks,$(level),$(corner)))))
+
+SUPPLY_LEFS_trace_tile = $(KIT_LEFS)
+SUPPLY_LEFS_trace_router = $(KIT_LEFS) $(SRAM_LEFS) $(TILE_HANDOFF)/trace_tile.lef
+
+# Layout-tool read-back of a netlist with supplies, linked to the LEF views
+# $(1) log name, $(2) level, $(3) netlist
+define handoff_check_supply
+	@mkdir -p $(HANDOFF_LOGS)
+	@HANDOFF_LEVEL=$(2) HANDOFF_NETLIST=$(3) HANDOFF_LEFS="$(SUPPLY_LEFS_$(2))" \
+	  $(HANDOFF_PNR_RUN) scripts/handoff_check_supply.tcl > $(HANDOFF_LOGS)/$(1).log 2>&1; \
+	  status=$$?; grep '^handoff supply' $(HANDOFF_LOGS)/$(1).log; \
+	  if grep -E '^\[(WARNING|ERROR)' $(HANDOFF_LOGS)/$(1).log; then echo "handoff supply: FAIL $(2): the layout tool warned"; exit 1; fi; \
+	  exit $$status
+endef
+
+.PHONY: handoff-check-supply-trace_tile handoff-check-supply-trace_router handoff-check-gds-trace_tile handoff-check-gds-trace_router
+
+handoff-check-supply-trace_tile: $(TILE_HANDOFF)/trace_tile_pg.v
+	@echo "== handoff read-back: trace_tile supplies"
+	$(call handoff_check_supply,check_supply_trace_tile,trace_tile,$<)
+
+handoff-check-supply-trace_router: $(TOP_HANDOFF)/trace_router_pg.v $(TILE_HANDOFF)/trace_tile.lef
+	@echo "== handoff read-back: trace_router supplies"
+	$(call handoff_check_supply,check_supply_trace_router,trace_router,$<)
 
 handoff-check-gds-trace_tile: $(TILE_HANDOFF)/trace_tile.lef $(TILE_HANDOFF)/trace_tile.gds
 	@echo "== handoff abstract against the GDS: trace_tile"
@@ -198,7 +269,8 @@ HANDOFF_VIEWS = $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/$(level).g
 
 handoff-views-alone: $(HANDOFF_VIEWS)
 
-handoff-alone: $(HANDOFF_VIEWS) $(HANDOFF_SDC_CHECKS) $(foreach level,$(HANDOFF_LEVELS),handoff-check-lef-$(level) handoff-check-gds-$(level))
+handoff-alone: $(HANDOFF_VIEWS) $(HANDOFF_SDC_CHECKS) $(HANDOFF_CORNER_CHECKS) \
+  $(foreach level,$(HANDOFF_LEVELS),handoff-check-gds-$(level) handoff-check-supply-$(level))
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF), every read-back passed"
 
 # Faulty views, each of which its read-back must refuse
@@ -208,7 +280,7 @@ HANDOFF_TEST = $(HANDOFF)/test
 # $(1) fault name, $(2) read-back, $(3) pattern that the log must show
 define handoff_fault
 	@echo "== handoff fault: $(1)"
-	@if $(MAKE) --no-print-directory -f tools/handoff.mk HANDOFF_ALONE=1 BUILD=$(BUILD) $(2) > $(HANDOFF_TEST)/$(1).log 2>&1; then \
+	@if $(MAKE) --no-print-directory -f tools/handoff.mk HANDOFF_ALONE=1 $(HANDOFF_SETTINGS) $(2) > $(HANDOFF_TEST)/$(1).log 2>&1; then \
 	  cat $(HANDOFF_TEST)/$(1).log; echo "handoff: the read-back passed the fault $(1)"; exit 1; fi
 	@grep -E '$(3)' $(HANDOFF_TEST)/$(1).log || { tail -20 $(HANDOFF_TEST)/$(1).log; \
 	  echo "handoff: the fault $(1) failed for another reason"; exit 1; }
@@ -216,8 +288,11 @@ endef
 
 TILE_FAULT_SDC = $(TILE_HANDOFF)/trace_tile_func_SS.sdc
 
-.PHONY: handoff-fault-unresolved handoff-fault-reference handoff-fault-latency handoff-fault-pin handoff-fault-keepout
-handoff-test-alone: handoff-fault-unresolved handoff-fault-reference handoff-fault-latency handoff-fault-pin handoff-fault-keepout
+HANDOFF_FAULTS = handoff-fault-unresolved handoff-fault-reference handoff-fault-latency handoff-fault-pin handoff-fault-keepout \
+  handoff-fault-two-corners handoff-fault-slow-model handoff-fault-supply
+
+.PHONY: $(HANDOFF_FAULTS)
+handoff-test-alone: $(HANDOFF_FAULTS)
 	@echo "handoff: every read-back refused its fault"
 
 # A port delay still written against the project's reference variable
@@ -259,12 +334,42 @@ handoff-fault-keepout: $(TOP_HANDOFF)/trace_router.lef $(TOP_HANDOFF)/trace_rout
 
 .PHONY: handoff-check-lef-fault handoff-check-gds-fault handoff-check-keepout-fault
 handoff-check-lef-fault:
-	$(call handoff_check_lef,check_lef_fault,trace_tile,$(HANDOFF_FAULT_LEF),$(TILE_BLOCKED),0)
+	$(call handoff_check_lef,check_lef_fault,trace_tile,$(HANDOFF_FAULT_LEF),$(BLOCKED_trace_tile),0,SS)
 
 handoff-check-gds-fault:
 	$(call handoff_check_gds,check_gds_fault,$(HANDOFF_FAULT_LEF),$(TILE_HANDOFF)/trace_tile.gds)
 
 handoff-check-keepout-fault:
-	$(call handoff_check_lef,check_keepout_fault,trace_router,$(HANDOFF_FAULT_LEF),$(TOP_BLOCKED),8)
+	$(call handoff_check_lef,check_keepout_fault,trace_router,$(HANDOFF_FAULT_LEF),$(BLOCKED_trace_router),8,SS)
+
+# The top's model written in a session with two corners loaded
+handoff-fault-two-corners: $(TOP_LAYOUT_DB) $(TOP_HANDOFF)/trace_router_FF.spef $(TILE_HANDOFF)/trace_tile.lef \
+  $(TILE_HANDOFF)/trace_tile_SS.lib $(TILE_HANDOFF)/trace_tile_FF.lib
+	@mkdir -p $(HANDOFF_TEST)
+	$(call handoff_fault,two_corners,handoff-model-fault,holds the corners SS FF)
+
+# The top's FF model with the SS delays in it
+handoff-fault-slow-model: $(TOP_HANDOFF)/trace_router_SS.lib $(TOP_HANDOFF)/trace_router.v $(TOP_HANDOFF)/trace_router_func_FF.sdc
+	@mkdir -p $(HANDOFF_TEST)
+	@sed 's/^library (trace_router_SS)/library (trace_router_FF)/' $< > $(HANDOFF_TEST)/slow_as_fast.lib
+	$(call handoff_fault,slow_model,handoff-check-model-fault HANDOFF_FAULT_MODEL=$(HANDOFF_TEST)/slow_as_fast.lib,differs from sign-off by more than)
+
+# The top's netlist with the VSS pin of one tile left open
+handoff-fault-supply: $(TOP_HANDOFF)/trace_router_pg.v $(TILE_HANDOFF)/trace_tile.lef
+	@mkdir -p $(HANDOFF_TEST)
+	@python3 tests/cases/handoff_supply_fault.py $< $(HANDOFF_TEST)/open_supply_pg.v u_tile_6 VSS
+	$(call handoff_fault,open_supply,handoff-check-supply-fault HANDOFF_FAULT_NETLIST=$(HANDOFF_TEST)/open_supply_pg.v,u_tile_6/VSS \(GROUND\) is open)
+
+.PHONY: handoff-model-fault handoff-check-model-fault handoff-check-supply-fault
+handoff-model-fault:
+	@TOP_RESULTS=$(TOP_LAYOUT) TOP_TILE_VIEW_DIR=$(TILE_HANDOFF) TOP_THREADS=1 TOP_CORNER="SS FF" HANDOFF_DB=$(TOP_LAYOUT_DB) \
+	  HANDOFF_SPEF=$(TOP_HANDOFF)/trace_router_FF.spef HANDOFF_LIB=$(HANDOFF_TEST)/two_corners.lib \
+	  $(HANDOFF_PNR_RUN) flow/handoff_model.tcl
+
+handoff-check-model-fault:
+	$(call handoff_check_model,check_model_fault,trace_router,FF,$(HANDOFF_FAULT_MODEL))
+
+handoff-check-supply-fault:
+	$(call handoff_check_supply,check_supply_fault,trace_router,$(HANDOFF_FAULT_NETLIST))
 
 endif
