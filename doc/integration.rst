@@ -393,29 +393,61 @@ What was not checked
 
 ``make handoff`` reads each view back once, and ``make handoff-test`` shows
 every read-back failing on a planted fault.
+A timing model is read back in a netlist of its own, with the functional SDC
+of its corner and nothing else of the block, and its worst port paths must
+agree with sign-off's within 3 ps.
+Where sign-off's worst path of a check lies inside the block, the model can't
+show it, and its own worst port path must then be no worse.
 The results on the released layouts were:
 
 =====================================  ======================================================================
 Read-back                              Result
 =====================================  ======================================================================
-LEF with the GDS and the SS Liberty,   both levels pass. The pins of the LEF, the model and the GDS agree
-by the layout tool                     (2,737 at the top and 413 in the tile, supplies included), and the
-                                       outlines match. The top's LEF blocks M1 to M7 over the whole outline
-                                       with the eight keep-outs open on each layer.
+LEF with the GDS, by KLayout           both levels pass. The pins of the LEF and the GDS agree (2,737 at the
+                                       top and 413 in the tile, supplies included), and the outlines match.
+LEF with the SS, TT and FF Liberty,    both levels pass at every corner. The LEF and each model have the same
+by the layout tool                     signal pins (2,735 at the top, 411 in the tile) and the supplies VDD
+                                       and VSS. The top's LEF blocks M1 to M7 over the whole outline with the
+                                       eight keep-outs drawn on each layer.
+Each timing model with its corner's    both levels pass at every corner, each run with one corner loaded. The
+functional SDC, by the timer           worst port paths agree with sign-off within 1.1 ps at the top and
+                                       1.2 ps in the tile. The tile's worst hold path lies inside it, and
+                                       the model's worst input hold is 1.3 to 4.8 ps above it.
 Each SDC with the netlist and SPEF     every mode and corner of both levels reads without a warning and
 alone, by the timer                    leaves no endpoint unconstrained. Setup and hold slacks agree with
                                        sign-off within 0.33 ps.
+Each ``_pg.v`` linked to the LEF       both levels pass. Every pin that the LEFs mark ``USE POWER`` or
+views, by the layout tool              ``USE GROUND`` is on VDD or VSS, 104,284 at the top (52,128 cells,
+                                       six SRAMs and eight tiles) and 24,870 in the tile (12,435 cells).
 =====================================  ======================================================================
+
+The top's models against sign-off, in ps:
+
+=============  ==================  ==================  ==================
+Port path      SS model, sign-off  TT model, sign-off  FF model, sign-off
+=============  ==================  ==================  ==================
+Input setup    31.73, 31.90        140.16, 140.61      196.77, 196.59
+Input hold     20.00, 21.01        12.48, 13.46        3.51, 3.70
+Output setup   155.59, 155.88      243.10, 243.37      284.14, 284.76
+Output hold    114.89, 114.91      75.02, 75.04        52.05, 52.28
+=============  ==================  ==================  ==================
 
 The following were not checked:
 
-* The TT and FF Liberty models were not read back with the LEF, and no
-  model was compared arc by arc with the netlist.
-* The ``_pg.v`` netlists were not read by any tool.
+* No model was compared arc by arc with the netlist. The read-back compares
+  only the worst port path of each check.
+* The timing models cover functional mode only. Shift and mbist were read
+  back with the netlist and SPEF alone.
+* The timing model leaves out the top's exceptions that use ``-through`` or
+  ``-to``, so its arcs on those paths may be tighter than sign-off's. Its
+  read-back also leaves out the SDC lines that name the block's pins or
+  cells (the SRAM derate and the false path through the tiles' ``scan_in``
+  pins).
+* The ``_pg.v`` netlists leave out the fill and tap cells, which have no
+  signal pin, so their supply pins were not read back. Sign-off's grid
+  check found every supply pin of the final layout on its net.
 * The copied GDS was not run through DRC or LVS again. It is a copy of the
   final layout, with the tiles merged in, that sign-off's DRC and LVS read.
-* The timing model leaves out the top's exceptions that use ``-through`` or
-  ``-to``, so its arcs on those paths may be tighter than sign-off's.
 * The LEF was not compared with the GDS by LVS, because LVS from a LEF view
   gives false opens.
 * The SRAM timing views are typical only. Sign-off widens their derate to

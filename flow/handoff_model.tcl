@@ -2,7 +2,15 @@
 
 source [file join [file dirname [info script]] top_libraries.tcl]
 
-read_db $results/7_final.odb
+# Refuse a second corner
+# With several corners loaded, the model takes the slow corner's clock to
+# output at every corner.
+if {[llength $corners] != 1} {
+  puts "handoff model: FAIL the session holds the corners $corners, not one"
+  exit 1
+}
+
+read_db $::env(HANDOFF_DB)
 read_spef $::env(HANDOFF_SPEF)
 set out_file $::env(HANDOFF_LIB)
 set corner $::env(TOP_CORNER)
