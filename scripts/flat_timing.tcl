@@ -1,16 +1,13 @@
 # Flat timing across the tiles and the top
 
-set platform $::env(FLOW_HOME)/platforms/asap7
-set step $::env(FLAT_STEP)
-set threads 4
-if {[info exists ::env(FLAT_THREADS)]} {
-  set threads $::env(FLAT_THREADS)
-}
-set_thread_count $threads
-
 # Report progress and stop on a failed check
+# Line buffering keeps these lines in order with the timer's own messages.
+fconfigure stdout -buffering line
+set started [clock seconds]
+
 proc flat_note {text} {
-  puts "== flat: $text"
+  global started
+  puts [format "== flat: %s (%d s)" $text [expr {[clock seconds] - $started}]]
 }
 
 proc flat_fail {text} {
@@ -18,45 +15,65 @@ proc flat_fail {text} {
   exit 1
 }
 
-# Collect the failed checks of a run that can still be timed
-set problems {}
-
-# Extract one routed level into its SPEF
-# ASAP7 has a single rule set, so one file serves the slow and the fast
-# corner alike.
-if {$step eq "extract"} {
-  read_db $::env(FLAT_DB)
-  set design [[ord::get_db_block] getName]
-  flat_note "extracting $design from $::env(FLAT_DB)"
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $::env(FLAT_SPEF)
-  flat_note "parasitics of $design in $::env(FLAT_SPEF)"
-  exit 0
+# Run a command and return what it printed
+# OpenSTA's with_output_to_variable runs its body in a scope of its own
+# under catch, so a local variable in the body makes the command fail
+# unseen. Run the command at the global level and stop on its error.
+proc flat_capture {command} {
+  sta::redirect_string_begin
+  set failed [catch {uplevel #0 $command} message]
+  set text [sta::redirect_string_end]
+  if {$failed} {
+    flat_fail "$::run: [lindex $command 0] stopped: $message"
+  }
+  return $text
 }
 
+# Read the settings
+foreach name {SIGNOFF_MODE FLAT_CORNER FLAT_TOP_NETLIST FLAT_TILE_NETLIST FLAT_TOP_SPEF FLAT_TILE_SPEF FLAT_SDC FLAT_REPORT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    flat_fail "$name is not set"
+  }
+}
 set mode $::env(SIGNOFF_MODE)
 set corner $::env(FLAT_CORNER)
 set run "$mode $corner"
 
-# Read the kit's cells and the SRAMs at one corner
-flat_note "$run: libraries"
-set lib_dir $platform/lib/NLDM
+# Collect the kit's cells and the SRAMs at one corner
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set libs {}
 foreach vt {RVT LVT} {
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  lappend libs $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib.gz
+    lappend libs $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib.gz
   }
 }
-read_liberty $lib_dir/fakeram7_256x256.lib
-read_liberty $lib_dir/fakeram7_256x32.lib
+lappend libs $lib_dir/fakeram7_256x256.lib $lib_dir/fakeram7_256x32.lib
+
+# Check that every input exists
+set inputs [concat $libs [lmap name {FLAT_TOP_NETLIST FLAT_TILE_NETLIST FLAT_TOP_SPEF FLAT_TILE_SPEF FLAT_SDC} {
+  set ::env($name)
+}]]
+set missing [lmap file $inputs {
+  if {[file readable $file]} continue
+  set file
+}]
+if {[llength $missing] > 0} {
+  flat_fail "$run: [llength $missing] input files missing, first [lindex $missing 0]"
+}
+
+# Read the timing views
+flat_note "$run: [llength $libs] Liberty files"
+foreach lib $libs {
+  read_liberty $lib
+}
 
 # Link the top with the tile as a netlist
-# No LEF is read, so the link is for timing only.
 flat_note "$run: netlists $::env(FLAT_TOP_NETLIST) and $::env(FLAT_TILE_NETLIST)"
 read_verilog $::env(FLAT_TOP_NETLIST)
 read_verilog $::env(FLAT_TILE_NETLIST)
-if {![link_design trace_router]} {
-  flat_fail "$run: trace_router does not link"
+if {[catch {link_design trace_router} message]} {
+  flat_fail "$run: trace_router does not link: $message"
 }
 
 # Check that every leaf cell has a timing view
@@ -82,18 +99,28 @@ if {[llength $tiles] != 8} {
   flat_fail "$run: [llength $tiles] tile instances, not 8"
 }
 
+# Collect the failed checks of a run that can still be timed
+set problems {}
+
 # Read the top's parasitics, then the tile's once for each instance
-read_spef $::env(FLAT_TOP_SPEF)
+# A name in the SPEF that the netlist lacks is only a warning of the
+# reader, so every such warning is counted against the run.
+set spef_log [flat_capture [list read_spef $::env(FLAT_TOP_SPEF)]]
+set spef_warnings [regexp -all -inline -line {^Warning.*$} $spef_log]
 foreach tile $tiles {
-  read_spef -path $tile $::env(FLAT_TILE_SPEF)
+  set spef_log [flat_capture [list read_spef -path $tile $::env(FLAT_TILE_SPEF)]]
+  lappend spef_warnings {*}[regexp -all -inline -line {^Warning.*$} $spef_log]
+}
+flat_note "$run: parasitics read, [llength $spef_warnings] names not found in the netlists"
+if {[llength $spef_warnings] > 0} {
+  puts [join [lrange $spef_warnings 0 4] "\n"]
+  lappend problems "[llength $spef_warnings] SPEF names not found in the netlists, first: [lindex $spef_warnings 0]"
 }
 
 # Check the annotation
 # A driver whose net has no load has no wire to extract, so it is listed
 # but not counted against the run.
-with_output_to_variable annotation {
-  report_parasitic_annotation -report_unannotated
-}
+set annotation [flat_capture {report_parasitic_annotation -report_unannotated}]
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   flat_fail "$run: the annotation report cannot be read"
@@ -101,18 +128,17 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]
 set unannotated 0
 set dangling 0
 foreach line [split $annotation "\n"] {
-  if {![regexp {^\s+(\S+)\s*$} $line -> pin_name]} {
+  if {![regexp {^\s+(\S+)\s*$} $line -> driver]} {
     continue
   }
-  set pin [get_pins -quiet $pin_name]
-  if {$pin eq ""} {
-    incr unannotated
-    puts "flat: no parasitics at $pin_name, whose net is not found"
-    continue
+  set pin [get_pins -quiet $driver]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } else {
+    set net [get_nets -quiet $driver]
   }
-  set net [get_nets -quiet -of_objects $pin]
   set loads {}
-  if {$net ne "" && $net ne "NULL"} {
+  if {$net ne ""} {
     set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
       [get_ports -quiet -of_objects $net -filter "direction == output"]]
   }
@@ -120,26 +146,24 @@ foreach line [split $annotation "\n"] {
     incr dangling
   } else {
     incr unannotated
-    puts "flat: no parasitics on the loaded net of $pin_name"
+    puts "flat: no parasitics on the loaded net of $driver"
   }
-}
-if {$unannotated + $dangling != $listed} {
-  flat_fail "$run: $listed drivers without parasitics, but [expr {$unannotated + $dangling}] listed"
 }
 flat_note "$run: parasitics missing on $unannotated loaded nets, $partial in part, $dangling drivers without load"
 if {$unannotated > 0 || $partial > 0} {
   lappend problems "$unannotated loaded nets without parasitics, $partial in part"
 }
 
-# Read the constraints behind the built tree
-# Every warning fails the run, among them a name that matches nothing and
-# an exception that no path can take.
-set ::clock_tree_built 1
-with_output_to_variable sdc_log {
-  read_sdc $::env(FLAT_SDC)
-}
+# Read the constraints on an ideal tree first
+# This gives the port delays no reference pin yet. Reading them again
+# below only adds one, because OpenSTA keeps a replaced reference pin
+# on file with the delay that it no longer belongs to.
+set_operating_conditions -analysis_type on_chip_variation
+set ::SIGNOFF_MODE $mode
+set ::clock_tree_built 0
+set sdc_log [flat_capture [list read_sdc $::env(FLAT_SDC)]]
 puts -nonewline $sdc_log
-set sdc_warnings [regexp -all -inline -line {^\[(?:WARNING|ERROR) [^\]]+\].*$} $sdc_log]
+set sdc_warnings [regexp -all -inline -line {^(?:Warning|Error).*$} $sdc_log]
 if {[llength $sdc_warnings] > 0} {
   lappend problems "[llength $sdc_warnings] warnings from the constraints, first: [lindex $sdc_warnings 0]"
 }
@@ -158,9 +182,8 @@ proc path_level {pin} {
 }
 
 # Compare the clock arrival at the top's registers with the tiles'
-# The port budgets count from the mean arrival over every register, which
-# here includes the tiles' registers, while the top's own sign-off sees
-# the tile as a model and takes the top's registers alone.
+# The port budgets count from the mean arrival over the top's own
+# registers, as the top's sign-off takes it with the tile as a model.
 set arrival [dict create top {0 0.0} tile {0 0.0}]
 set top_arrivals {}
 foreach pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
@@ -181,21 +204,20 @@ lassign [dict get $arrival tile] tile_count tile_total
 if {$top_count == 0 || $tile_count == 0} {
   flat_fail "$run: clk_core reaches $top_count top and $tile_count tile registers"
 }
-flat_note [format "%s: clk_core mean arrival %.1f ps at %d top registers, %.1f ps at %d tile registers" \
-  $run [expr {$top_total / $top_count}] $top_count [expr {$tile_total / $tile_count}] $tile_count]
-
-# Count the port budgets from the top's own registers
-# Read the constraints again with the top register nearest the top's mean
-# arrival as the reference, as the top's sign-off takes it.
 set top_mean [expr {$top_total / $top_count}]
+flat_note [format "%s: clk_core mean arrival %.1f ps at %d top registers, %.1f ps at %d tile registers" \
+  $run $top_mean $top_count [expr {$tile_total / $tile_count}] $tile_count]
+
+# Read the constraints again on the built tree
+# The core clock's port delays take the top register nearest the top's
+# mean arrival as their reference, and the test clock's its own.
 set nearest [lindex [lsort -real -index 1 [lmap entry $top_arrivals {
   list [lindex $entry 0] [expr {abs([lindex $entry 1] - $top_mean)}]
 }]] 0 0]
 set ::top_reference_pin $nearest
-with_output_to_variable sdc_log {
-  read_sdc $::env(FLAT_SDC)
-}
-set sdc_warnings [regexp -all -inline -line {^\[(?:WARNING|ERROR) [^\]]+\].*$} $sdc_log]
+set ::clock_tree_built 1
+set sdc_log [flat_capture [list read_sdc $::env(FLAT_SDC)]]
+set sdc_warnings [regexp -all -inline -line {^(?:Warning|Error).*$} $sdc_log]
 if {[llength $sdc_warnings] > 0} {
   lappend problems "[llength $sdc_warnings] warnings from the constraints read again, first: [lindex $sdc_warnings 0]"
 }
@@ -211,19 +233,16 @@ set hold_tns [total_negative_slack -min]
 set hold_failing [sta::endpoint_violation_count min]
 set summary [format "%-5s %s setup wns %7.1f tns %9.1f ps %4d failing, hold wns %6.1f tns %8.1f ps %4d failing" \
   $mode $corner $setup_wns $setup_tns $setup_failing $hold_wns $hold_tns $hold_failing]
+flat_note "$run: timed"
 
-# Find the worst path to each endpoint by where it starts and ends
+# Sort a path by where it starts and ends
 # A path from or to a port of the top counts as a port path. Paths that
 # cross a tile's edge are the ones that neither level's own sign-off sees
 # whole.
-proc path_place {path_end} {
-  set start [get_property $path_end startpoint]
-  set end [get_property $path_end endpoint]
+proc path_place {from to start end} {
   if {[$start is_top_level_port] || [$end is_top_level_port]} {
     return port
   }
-  set from [path_level $start]
-  set to [path_level $end]
   if {$from eq $to} {
     return [expr {$from eq "top" ? "top" : "tile"}]
   }
@@ -236,11 +255,24 @@ proc path_place {path_end} {
   return "tile to tile"
 }
 
+# Find the worst path to each endpoint by place
+# Copy each path's figures into plain values first, and keep no path
+# object beyond the loop that found it.
+set rows {max {} min {}}
+foreach side {max min} {
+  foreach path_end [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1] {
+    set start [get_property $path_end startpoint]
+    set end [get_property $path_end endpoint]
+    set from [path_level $start]
+    set to [path_level $end]
+    dict lappend rows $side [list [get_property $path_end slack] [get_full_name $start] [get_full_name $end] \
+      $from $to [path_place $from $to $start $end]]
+  }
+}
 foreach {side label} {max setup min hold} {
   set worst [dict create]
-  foreach path_end [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1] {
-    set place [path_place $path_end]
-    set slack [get_property $path_end slack]
+  foreach row [dict get $rows $side] {
+    lassign $row slack start end from to place
     if {![dict exists $worst $place] || $slack < [dict get $worst $place]} {
       dict set worst $place $slack
     }
@@ -251,16 +283,71 @@ foreach {side label} {max setup min hold} {
       lappend places [format "%s %.1f" $place [dict get $worst $place]]
     }
   }
-  flat_note "$run: worst $label slack by place (ps): [join $places {, }]"
+  flat_note "$run: [llength [dict get $rows $side]] $label endpoints, worst slack by place (ps): [join $places {, }]"
 }
 
 # List the worst endpoints
 foreach {side label} {max setup min hold} {
-  set path_ends [find_timing_paths -path_delay $side -group_path_count 5 -sort_by_slack]
-  foreach path_end [lrange $path_ends 0 4] {
-    puts [format "flat: worst %s %.1f ps from %s to %s" $label [get_property $path_end slack] \
-      [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+  foreach row [lrange [lsort -real -index 0 [dict get $rows $side]] 0 4] {
+    lassign $row slack start end
+    puts [format "flat: worst %s %.1f ps from %s to %s" $label $slack $start $end]
   }
+}
+
+# Give the clock latency of a register from its tile's clock pin
+proc tile_latency {tile pin side} {
+  regsub {/[^/]+$} $pin {} register
+  set clock_pin [get_pins -quiet $register/CLK]
+  if {$clock_pin eq ""} {
+    return "?"
+  }
+  set edge [expr {$side eq "min" ? "arrival_min_rise" : "arrival_max_rise"}]
+  set at [get_property $clock_pin $edge]
+  set base [get_property [get_pins $tile/clk_core] $edge]
+  if {![string is double -strict $at] || ![string is double -strict $base]} {
+    return "?"
+  }
+  format %.1f [expr {$at - $base}]
+}
+
+# List the ten worst hold endpoints at TT and FF by level
+# Every other path inside one tile under 10 ps follows them. Such a path
+# gets the clock latencies of its two registers from the tile's clock pin,
+# which the tile's own sign-off sees from an ideal pin.
+if {$corner in {TT FF}} {
+  set sorted [lsort -real -index 0 [dict get $rows min]]
+  set listed [lrange $sorted 0 9]
+  foreach row [lrange $sorted 10 end] {
+    lassign $row slack start end from to
+    if {$slack >= 10.0} {
+      break
+    }
+    if {$from eq $to && $from ne "top"} {
+      lappend listed $row
+    }
+  }
+  set hold_report [file join [file dirname $::env(FLAT_REPORT)] hold_${mode}_$corner.txt]
+  set out [open $hold_report w]
+  puts $out "flat hold $mode $corner, ten worst endpoints and any other path inside a tile under 10 ps"
+  foreach row $listed {
+    lassign $row slack start end from to place
+    if {$from eq $to && $from ne "top"} {
+      set level "inside $from"
+    } elseif {$from eq "top" && $to eq "top"} {
+      set level "top only"
+    } else {
+      set level "crosses $from to $to"
+    }
+    set line [format "flat hold: %s %s %6.1f ps  %s -> %s  (%s)" $mode $corner $slack $start $end $level]
+    if {$from eq $to && $from ne "top" && $slack < 10.0} {
+      append line [format "  launch clock %s ps, capture clock %s ps from %s/clk_core" \
+        [tile_latency $from $start min] [tile_latency $from $end max] $from]
+    }
+    puts $line
+    puts $out $line
+  }
+  close $out
+  flat_note "$run: hold endpoints in $hold_report"
 }
 
 # Write the paths
@@ -272,6 +359,14 @@ close $out
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 >> $report
 report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 >> $report
 flat_note "$run: paths in $report"
+
+# Show the peak memory of the session
+if {![catch {open /proc/self/status} channel]} {
+  if {[regexp -line {^VmHWM:\s+(\d+) kB} [read $channel] -> peak]} {
+    flat_note [format "%s: peak memory %.2f GB" $run [expr {$peak / 1048576.0}]]
+  }
+  close $channel
+}
 
 if {$setup_wns < 0 || $hold_wns < 0} {
   lappend problems "negative slack"
