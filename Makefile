@@ -112,6 +112,6 @@ signoff: layouts
 	    > $(BUILD)/signoff/$$level.log 2>&1 || failed="$$failed $$level"; \
 	  grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF' $(BUILD)/signoff/$$level.log; \
 	done; \
-	$(MAKE) --no-print-directory -k own-checks ir-maps worst-endpoints handoff $(SIGNOFF_ECO_VARIABLES) \
+	$(MAKE) --no-print-directory -k own-checks ir-maps worst-endpoints handoff $(SIGNOFF_ECO_VARIABLES) FLAT_JOBS=2 \
 	  || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
