@@ -123,16 +123,19 @@ foreach change $changes {
     eco_fail "listed pin $pin_name is not in the design"
   }
   set term [sta::sta_to_db_pin $pin]
-  set load [$term getInst]
   set master [[ord::get_db] findMaster $cell]
   if {$master eq "NULL"} {
     eco_fail "delay cell $cell is not in the libraries"
   }
   lappend touched_nets [[$term getNet] getName]
 
-  # Clear the fill where the cell goes
-  lassign [$load getLocation] load_x load_y
-  set run [find_fill_run $load_x $load_y [$master getWidth]]
+  # Clear the fill nearest the load pin
+  # A tile's pin can lie tens of microns from the tile's origin, so the
+  # search starts from the pin itself.
+  set box [$term getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set run [find_fill_run $pin_x $pin_y [$master getWidth]]
   if {$run eq ""} {
     eco_fail "no fill near $pin_name for $cell"
   }
