@@ -1,7 +1,7 @@
 Clingfish-VR integration notes
 ==============================
 
-Clingfish-VR release 1.0 is the trace visibility router of the emulation
+Clingfish-VR release 1.1 is the trace visibility router of the emulation
 processor chip, built in ASAP7 as one hard macro (``trace_router``).
 It contains eight identical hardened tiles (``trace_tile``) in two rows of
 four, mirrored about a central spine, and a head at the west end that holds
@@ -17,6 +17,10 @@ Measured figures stand in tables with a Run column, which names the sign-off
 run or check that produced each one.
 The runs are kept in the project's run records, and every figure comes from
 the released layouts.
+Release 1.1 is release 1.0's layout with a hold ECO on the top (record
+015), which moved no cell, clock tree or pin, so the clock, power and pin
+figures of 1.0's runs still hold. Its sign-off changed only the hold
+figures and, within 0.1%, wire length and power.
 
 Outline and placement
 ---------------------
@@ -179,6 +183,15 @@ Every budget assumes a minimum delay of 0 from the reference point.
 An input must therefore not change before the reference edge, and a
 receiving register outside must need no hold time after it.
 The router meets its own hold with an 8 ps uncertainty on top of that.
+Release 1.1 adds a delay cell (``eco_hold_*``, an ``HB1xp67``) ahead of
+each of the 126 input-port loads that had less than 14 ps of hold at FF in
+release 1.0: 110 ``pkt_in_tdata`` registers, three ``pkt_in_tlast``
+registers, ``tdi`` into the TAP's instruction register and 12 processor
+inputs of ``u_tile_1``.
+Every input-port path now holds at least 14.4 ps at FF and 23.9 ps at TT
+beyond the 0 ps budget, so an input may still change up to that long
+before the reference edge.
+The cells cost no setup at SS on any path that sets the setup figures.
 Note that ``proc_data`` is captured inside the tiles, whose registers lie
 23 to 52 ps (SS) behind the top's mean.
 Sign-off times those paths through the tiles' timing models against the
@@ -322,7 +335,8 @@ Sign-off's shift mode leaves ``scan_en`` free with that budget and times
 its tree to every scan-enable pin, in the tiles and in the top, at SS, TT
 and FF. The tile allows 5 ns at its own pin.
 The worst shift-mode figures are 258 ps of setup at SS (the BIST select
-path, not ``scan_en``) and 3.7 ps of hold at FF (the packet inputs).
+path, not ``scan_en``) and 10.8 ps of hold at FF (a scan hop between two
+packet registers, as in functional mode).
 
 =========================  ================================================  ===========  ==================================
 Chain                      Flops (lockup latches not counted)                Inverting    Run
@@ -398,7 +412,7 @@ of its corner and nothing else of the block, and its worst port paths must
 agree with sign-off's within 3 ps.
 Where sign-off's worst path of a check lies inside the block, the model can't
 show it, and its own worst port path must then be no worse.
-The results on the released layouts were:
+The results on the layouts of release 1.1 (record 015) were:
 
 =====================================  ======================================================================
 Read-back                              Result
@@ -410,26 +424,29 @@ by the layout tool                     signal pins (2,735 at the top, 411 in the
                                        and VSS. The top's LEF blocks M1 to M7 over the whole outline with the
                                        eight keep-outs drawn on each layer.
 Each timing model with its corner's    both levels pass at every corner, each run with one corner loaded. The
-functional SDC, by the timer           worst port paths agree with sign-off within 1.1 ps at the top and
-                                       1.2 ps in the tile. The tile's worst hold path lies inside it, and
-                                       the model's worst input hold is 1.3 to 4.8 ps above it.
+functional SDC, by the timer           worst port paths agree with sign-off within 0.9 ps at the top and
+                                       1.2 ps in the tile. Both levels' worst hold paths lie inside them.
+                                       The tile model's worst input hold is 1.3 to 4.8 ps above its own.
 Each SDC with the netlist and SPEF     every mode and corner of both levels reads without a warning and
 alone, by the timer                    leaves no endpoint unconstrained. Setup and hold slacks agree with
-                                       sign-off within 0.33 ps.
+                                       sign-off within 0.14 ps.
 Each ``_pg.v`` linked to the LEF       both levels pass. Every pin that the LEFs mark ``USE POWER`` or
-views, by the layout tool              ``USE GROUND`` is on VDD or VSS, 104,284 at the top (52,128 cells,
+views, by the layout tool              ``USE GROUND`` is on VDD or VSS, 104,536 at the top (52,254 cells,
                                        six SRAMs and eight tiles) and 24,870 in the tile (12,435 cells).
 =====================================  ======================================================================
 
-The top's models against sign-off, in ps:
+The top's models of release 1.1 against sign-off, in ps. Sign-off's worst
+hold now lies inside the top, on a scan hop, and each model's worst input
+hold (on ``tms``) is compared with it. Sign-off reads 20.1 ps at FF on
+``tms`` itself, so the FF model is about 10 ps pessimistic on that port.
 
 =============  ==================  ==================  ==================
 Port path      SS model, sign-off  TT model, sign-off  FF model, sign-off
 =============  ==================  ==================  ==================
-Input setup    31.73, 31.90        140.16, 140.61      196.77, 196.59
-Input hold     20.00, 21.01        12.48, 13.46        3.51, 3.70
-Output setup   155.59, 155.88      243.10, 243.37      284.14, 284.76
-Output hold    114.89, 114.91      75.02, 75.04        52.05, 52.28
+Input setup    31.72, 31.89        140.16, 140.63      196.50, 196.50
+Input hold     32.57, 33.36        19.94, 20.60        10.00, 10.81
+Output setup   155.60, 155.88      243.10, 243.35      284.41, 284.84
+Output hold    114.89, 114.92      75.02, 75.01        52.32, 52.36
 =============  ==================  ==================  ==================
 
 The following were not checked:

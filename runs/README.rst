@@ -134,5 +134,14 @@ Area is the cell area with taps, and its share of the core.
      - 0, 0
      - as 010 and 011
 
+   * - 015 release 1.1, hold ECO on the routed top
+     - ECO top GDS, whole sign-off (PASS), clean-clone ``make signoff``
+     - tile 46.8 ps, top 31.9 ps
+     - 0
+     - tile 12.6 ps, top 10.8 ps at FF
+     - 0
+     - 0, 0
+     - top 7,034.3 um2 (126 cells added), 64.40%
+
 ``signoff.csv`` holds the figures that sign-off's record check compares
 with later runs. Renew it with ``--record`` after a change that moves them.

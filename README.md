@@ -21,20 +21,30 @@ record of each run that decided something.
 
 ## Status
 
-Release 1.0 is commit `762e128`, and it is signed off. `signoff run
---release` gives SIGNOFF PASS at both levels with nothing open, and
-`make signoff` from a clean clone of that commit rebuilt both layouts
-(the same final DEF and netlists byte for byte), passed the release
-sign-off of both levels and every own check, and wrote the hand-off views
-in 136 minutes (record 014). Commits after `762e128` change only the
-README, the run records and the top's drop map, which was drawn again
-from the clean-clone run.
+Release 1.1 is commit `327644d`: release 1.0's database with a hold ECO on
+the routed top, which puts a delay cell ahead of each of the 126
+input-port loads that had less than 14 ps of hold at FF (record 015). The
+RTL, constraints and layout scripts of 1.0 are unchanged. Release 1.1 is signed off: `make signoff` from a clean clone of
+`327644d`, placed beside the lock so that the lock was compared, rebuilt
+both levels of 1.0 byte for byte, applied the ECO, passed the release
+sign-off of the tile and of the ECO top and every own check, and wrote the
+ECO's hand-off views in 169 minutes (record 015). Commits after `327644d`
+change only the README, the run records, the integration notes, the
+renewed ECO record figures, the top's drop map and the feed files' source
+line, all from that run and the working checkout's final ECO run.
 
-| Level | Release sign-off | Run |
+| Level | Sign-off | Run |
 |---|---|---|
-| `trace_tile` | SIGNOFF PASS (28 checks passed, 6 not applicable) | `--release` in the working checkout at `762e128`, record 014 |
-| `trace_router` | SIGNOFF PASS (30 checks passed, 4 not applicable) | `--release` in the working checkout at `762e128`, record 014 |
-| both | SIGNOFF PASS (tile 27, top 29 passed; the lock was not beside the clone, so not compared) | `make signoff` from a clean clone of `762e128`, record 014 |
+| `trace_tile` | SIGNOFF PASS (28 checks passed, 6 not applicable) | `--release`, in the working checkout and in the clean-clone `make signoff` of `327644d`, record 015 |
+| `trace_router_eco`, the ECO top | SIGNOFF PASS (31 checks passed, 3 not applicable), frozen and goals passing | `--release` in the clean-clone `make signoff` of `327644d`; a whole run with `--record` in the working checkout (30 passed, record not compared), record 015 |
+| `trace_router`, release 1.0's top | SIGNOFF PASS (30 passed, 4 not applicable) | release run at `762e128`, record 014; its configuration, now split into the part shared with the ECO's and its own files, is being run again on the 1.0 database in the working checkout (record 015) |
+
+`make signoff` rebuilds release 1.0 (`make layouts`), applies the ECO
+(`make top-eco`), signs off the tile and the ECO top with `--release`, and
+runs every own check and the hand-off views on the ECO. It does not sign off
+release 1.0's top. To do that, run `make layouts` and then
+`signoff run signoff/trace_router.toml`, which judges the 1.0 top in
+`build/trace_router`.
 
 The hand-off views are built by `make handoff` into `build/handoff/`, and
 the [integration notes](doc/integration.rst) tell you how to place,
@@ -44,11 +54,12 @@ The RTL is frozen at commit `32616af`. Later RTL changes need a reason
 from a report, a review or a failing test (see the plan's section on the
 RTL freeze).
 
-Targets against measured results. The sign-off figures come from the
-release runs of both levels at commit `762e128`, and the remaining figures
-from the project's own checks in the clean-clone `make signoff` of the
-same commit (`make targets`, `make flat-timing`, `make tile-ir-feeds`),
-all in record 014.
+Targets against measured results. The top's sign-off figures come from the
+ECO's whole run (record 015), the tile's from its release run, and the
+remaining figures from the project's own checks in the clean-clone
+`make signoff` of `327644d` (`make targets`, `make flat-timing`,
+`make tile-ir-feeds`), all in record 015. The ECO moved no cell, tree or
+pin, so the layout targets are those of release 1.0.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -56,16 +67,18 @@ all in record 014.
 | Route-engine table step | one a cycle | 14,336 cycles for 14,336 steps | bench `workload` |
 | Full swap, cycles times engines | at most 22,000 | 8,596 x 2 = 17,192 | bench `workload` |
 | Swap at 1, 3, 4 engines | 21,000/`ENGINES` | 17,168, 6,455, 4,317 | `tests/engines/run.sh` |
-| Static drop, tile | 0.6% at peak workload power | 0.560% (VSS), 0.485% (VDD) at 5.51 mW; at the four feed patterns of the top at most 0.581% (VSS) | tile sign-off; `make tile-ir-feeds`, record 014 |
-| Static drop, top | 1.8% at peak workload power | 1.127% (VSS), 0.984% (VDD) at 123.9 mW with the tiles at 5.51 mW | top sign-off, record 014 |
+| Static drop, tile | 0.6% at peak workload power | 0.560% (VSS), 0.485% (VDD) at 5.51 mW; at the four feed patterns of the top at most 0.581% (VSS) | tile sign-off; `make tile-ir-feeds`, record 015 |
+| Static drop, top | 1.8% at peak workload power | 1.127% (VSS), 0.984% (VDD) at 123.9 mW with the tiles at 5.51 mW | ECO top sign-off, record 015 |
 | Tile utilization, routed | 50% | 50.6% | `make targets` |
 | Channels between tiles | at most 10 um | 5.778 um | `make targets` on the routed top |
 | SLVT share | at most 35% at each level | 0% at both | `make targets` |
-| Setup and hold, tile, every mode and corner | not negative | setup 46.8 ps (SS), hold 12.6 ps (FF), 25.0 ps (TT); `scan_en` timed in shift | tile sign-off, record 014 |
-| Setup and hold, top, every mode and corner | not negative | setup 31.9 ps (SS, func and mbist), hold 3.7 ps (FF), 13.5 ps (TT); `scan_en` timed in shift | top sign-off, record 014 |
-| Setup and hold, flat across the hierarchy | not negative | setup 29.6 ps (SS), hold 4.4 ps (FF), 14.1 ps (TT), every mode | `make flat-timing`, record 014 |
+| Setup and hold, tile, every mode and corner | not negative | setup 46.8 ps (SS), hold 12.6 ps (FF), 25.0 ps (TT); `scan_en` timed in shift | tile sign-off, record 015 |
+| Setup and hold, top, every mode and corner | not negative | setup 31.9 ps (SS, func and mbist), hold 10.8 ps (FF), 20.6 ps (TT); `scan_en` timed in shift | ECO top sign-off, record 015 |
+| ECO goals, top, every mode | hold at least 10 ps at FF and TT, setup at least 30 ps at SS | hold 10.8 ps (FF), 20.6 ps (TT); setup 31.9 ps (SS); every input-port path at least 14.4 ps at FF | ECO top sign-off (goals), record 015 |
+| ECO frozen | only the delay cells and the fill under them change | 126 cells added, none moved, removed or resized; 252 nets rerouted | ECO top sign-off (frozen), record 015 |
+| Setup and hold, flat across the hierarchy | not negative | setup 31.9 ps (SS), hold 10.8 ps (FF), 20.6 ps (TT), every mode | `make flat-timing` on OpenSTA, record 015 |
 | Keep-outs | no cells, no metal below M8 | clear at both levels | `make targets` (tile GDS and DEF, routed top DEF) |
-| Clock-pin slew | 60 ps at TT (sign-off's clocks check) | top 36.1 ps | top sign-off |
+| Clock-pin slew | 60 ps at TT (sign-off's clocks check) | top 36.1 ps | release 1.0 top sign-off; the ECO top's clocks check passes |
 | Cells | tile 26,000, top 15,000 (estimates) | tile 8,232, top 31,275 (synthesized, buffers and ties aside; locked plans 16,600 and 30,000, bound 45,000) | sign-off size check |
 
 The cell estimates of the specification are far above what the function
@@ -78,10 +91,10 @@ clock pins to 60 ps at TT.
 Nothing stands in [signoff/pending](signoff/pending). These weaknesses
 are known and left as they are:
 
-* The top's hold margin is thin: 3.7 ps at FF in sign-off and 4.4 ps flat,
-  set by the packet inputs, whose budget allows 0 ps from the clock's
-  reference point. A hold margin on those 67 port paths alone needs the
-  top's route and sign-off again (record 013).
+* The top's hold at FF is 10.8 ps, 0.8 ps above the ECO's goal, set by
+  scan hops between registers in the packet receiver and the engines,
+  which the ECO left alone because they met the 10 ps target. The input
+  ports keep at least 14.4 ps.
 * The tile's worst feed pattern keeps 0.019 points of drop at the peak
   window (0.581% against 0.6%).
 * The locked planned size of the top (30,000 cells) is below the 31,275
@@ -92,15 +105,17 @@ are known and left as they are:
   gate simulation passes, and the project's BIST check runs on the other
   simulator.
 * The integration notes list what the views' read-back did not check
-  (TT and FF Liberty against the LEF, the netlists with supplies, DRC and
-  LVS of the copied GDS, and the top model's missing `-through` and `-to`
-  exceptions).
+  (an arc-by-arc comparison of the models, shift and mbist models, DRC and
+  LVS of the copied GDS, the fill and tap cells' supplies in the
+  netlists, and the top model's missing `-through` and `-to` exceptions).
 * The layout tool's timer differs from sign-off's by 10 to 50 ps on
   output ports with a reference-pin delay and on some multi-input arcs
-  (see [tools/README.rst](tools/README.rst)). The ten-worst lists run on
-  OpenSTA, which agrees with sign-off within 0.2 ps; flat timing stays on
-  the layout tool, whose figures lie within 1 ps of OpenSTA's at SS and TT
-  hold but 6.5 ps apart on shift-mode setup.
+  (see [tools/README.rst](tools/README.rst)). The ten-worst lists, the
+  ECO's endpoint list and flat timing run on OpenSTA, which agrees with
+  sign-off within 0.2 ps.
+* The frozen check counts the ECO's cells as added buffers and leaves fill
+  out of the placement that it compares, so the configuration lists no
+  exception for them: sign-off fails an exception that matches no change.
 
 ## Using the repository
 
@@ -121,19 +136,23 @@ It runs the unit tests (`make test`), sign-off's source checks of both
 levels (lock, design, bench, coverage, mutants, and at the top the goals
 that the bench measures), the tile's flow through
 placement with its timing report, floorplan and scan checks, the
-equivalence proof of its placed netlist and its early sign-off, and the
-top's flow through placement with its scan chain check and early sign-off.
+equivalence proof of its placed netlist and its early sign-off, the
+top's flow through placement with its scan chain check and early sign-off,
+and a reading of the ECO's sign-off configuration.
 
 Other targets: `make tile-layout` takes the tile to GDS and its views,
-`make top-layout` the top, and `make signoff` rebuilds both levels from the
-sources to GDS, runs the whole sign-off of the tile and then of the top,
-writes the hand-off views (`make handoff`, described in the
+`make top-layout` the top, `make top-eco` applies the hold ECO to the
+routed top (`make top-eco-list` renews its list from release 1.0's
+sign-off run), and `make signoff` rebuilds both levels from the sources to
+GDS, applies the ECO, runs the whole sign-off of the tile and then of the
+ECO top, writes the hand-off views of the ECO (`make handoff`, described in the
 [integration notes](doc/integration.rst)) and runs the project's own
 checks. The own checks are `make checks` (scan
 shift through every chain of both final netlists, BIST of all six SRAMs
 through the TAP on the final top netlist, the four-state reset simulation
-and the layout targets), `make flat-timing` (the top with its eight tiles
-as routed netlists, every mode at SS, TT and FF), `make tile-ir-feeds` (the
+on the RTL and on the final netlists, and the layout targets),
+`make flat-timing` (the top with its eight tiles as routed netlists, on
+sign-off's parasitics, every mode at SS, TT and FF), `make tile-ir-feeds` (the
 tile's drop at each pattern of the top's feed points, as sign-off runs),
 `make ir-maps` (the picture below and
 [its tile twin](doc/images/trace_tile_ir.png)) and `make worst-endpoints`
@@ -142,7 +161,8 @@ parasitics). `make checks-test` and `make flat-timing-test` must see the
 checks fail on planted faults. `make signoff` judges the release bars
 (`signoff run --release`, nothing open); `make signoff SIGNOFF_RELEASE=`
 accepts the misses that signoff/pending lists.
-`signoff run signoff/NAME.toml` runs the whole sign-off of one level.
+`signoff run signoff/NAME.toml` runs the whole sign-off of one level
+(`trace_tile`, `trace_router_eco` or release 1.0's `trace_router`).
 Build output goes to `build/`.
 
 ![Peak-workload static drop of the top](doc/images/trace_router_ir.png)
