@@ -264,8 +264,15 @@ hand-off read back every view of the ECO top, the netlist with supplies
 
 Release 1.0's top was signed off again with its own configuration after
 that configuration was split into the part that it shares with the ECO's
-and its own files. That run, with ``--release`` on 4 threads in the working checkout, had
-not finished when this record was written.
+and its own files. That run, with ``--release`` on 4 threads in the working checkout at the
+content of ``327644d``, passed in 117 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS trace_router: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+A first attempt at it was ended by the session's own memory guard, when
+three top runs at once left under 4 GB free.
 
 What was not run or not checked
 -------------------------------

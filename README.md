@@ -31,13 +31,13 @@ sign-off of the tile and of the ECO top and every own check, and wrote the
 ECO's hand-off views in 169 minutes (record 015). Commits after `327644d`
 change only the README, the run records, the integration notes, the
 renewed ECO record figures, the top's drop map and the feed files' source
-line, all from that run and the working checkout's final ECO run.
+line, all from that run and the working checkout's runs.
 
 | Level | Sign-off | Run |
 |---|---|---|
 | `trace_tile` | SIGNOFF PASS (28 checks passed, 6 not applicable) | `--release`, in the working checkout and in the clean-clone `make signoff` of `327644d`, record 015 |
 | `trace_router_eco`, the ECO top | SIGNOFF PASS (31 checks passed, 3 not applicable), frozen and goals passing | `--release` in the clean-clone `make signoff` of `327644d`; a whole run with `--record` in the working checkout (30 passed, record not compared), record 015 |
-| `trace_router`, release 1.0's top | SIGNOFF PASS (30 passed, 4 not applicable) | release run at `762e128`, record 014; its configuration, now split into the part shared with the ECO's and its own files, is being run again on the 1.0 database in the working checkout (record 015) |
+| `trace_router`, release 1.0's top | SIGNOFF PASS (30 passed, 4 not applicable) | release run at `762e128`, record 014; again with `--release` on the 1.0 database in the working checkout at `327644d`, with its configuration split into the part shared with the ECO's and its own files, record 015 |
 
 `make signoff` rebuilds release 1.0 (`make layouts`), applies the ECO
 (`make top-eco`), signs off the tile and the ECO top with `--release`, and
