@@ -1,11 +1,19 @@
 # Tile flow
 
 BUILD ?= build
-TILE_BUILD = $(BUILD)/trace_tile
+
+# Speed grade: GRADE=1200 builds the 1.2 GHz grade in folders of its own,
+# with its own constraints and settings; empty builds the release
+GRADE ?=
+GRADE_SUFFIX = $(if $(GRADE),_$(GRADE))
+TILE_LEVEL = trace_tile$(GRADE_SUFFIX)
+export TILE_GRADE = $(GRADE)
+
+TILE_BUILD = $(BUILD)/$(TILE_LEVEL)
 export TILE_BUILD
 TILE_RTL = rtl/clock_gate.sv rtl/trace_tile.sv
-TILE_SDC = constraints/trace_tile.sdc
-TILE_SETTINGS = flow/trace_tile.cfg flow/libraries.tcl
+TILE_SDC = constraints/$(TILE_LEVEL).sdc
+TILE_SETTINGS = flow/trace_tile.cfg flow/libraries.tcl $(if $(GRADE),flow/$(TILE_LEVEL).cfg)
 TILE_LOGS = $(TILE_BUILD)/logs
 
 # Slow corner libraries for the reference and the equivalence check
@@ -131,13 +139,13 @@ $(TILE_VIEWS)/trace_tile_%.lib: flow/views.tcl $(TILE_SETTINGS) $(TILE_SDC) $(TI
 tile-views: $(TILE_VIEW_FILES)
 
 # Picture of the routed tile
-doc/images/trace_tile.png: $(TILE_BUILD)/12_final.odb flow/route_picture.tcl
+doc/images/$(TILE_LEVEL).png: $(TILE_BUILD)/12_final.odb flow/route_picture.tcl
 	@echo "== tile routed picture"
 	@$(VIEWER_RUN) flow/route_picture.tcl > $(TILE_LOGS)/route_picture.log 2>&1 < /dev/null \
 	  || { tail -30 $(TILE_LOGS)/route_picture.log; exit 1; }
 	@test -s $@
 
-tile-route-picture: doc/images/trace_tile.png
+tile-route-picture: doc/images/$(TILE_LEVEL).png
 
 # The tile from placement to GDS and its hand-off views
 tile-layout: tile-gds tile-route-report tile-views tile-route-picture
@@ -172,17 +180,17 @@ tile-check-test: $(TILE_BUILD)/7_place.odb
 	@echo "floorplan check: every planted fault found"
 
 # Picture of the placed tile
-doc/images/trace_tile_placed.png: $(TILE_BUILD)/7_place.odb flow/picture.tcl
+doc/images/$(TILE_LEVEL)_placed.png: $(TILE_BUILD)/7_place.odb flow/picture.tcl
 	@echo "== tile picture"
 	@$(VIEWER_RUN) flow/picture.tcl > $(TILE_LOGS)/picture.log 2>&1 < /dev/null || { tail -30 $(TILE_LOGS)/picture.log; exit 1; }
 	@test -s $@
 
-tile-picture: doc/images/trace_tile_placed.png
+tile-picture: doc/images/$(TILE_LEVEL)_placed.png
 
 # Constraints and taps of the placed tile at every mode and corner
 tile-early: $(TILE_BUILD)/7_place.odb
 	@echo "== tile early sign-off"
-	signoff run signoff/trace_tile.toml --early $(TILE_BUILD)/7_place.def
+	signoff run signoff/$(TILE_LEVEL).toml --early $(TILE_BUILD)/7_place.def
 
 # Everything that CI runs on the tile
 tile-flow: tile-place tile-report tile-check tile-check-test tile-eqcheck tile-early

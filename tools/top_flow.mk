@@ -1,18 +1,21 @@
 # Top flow through placement
 
 BUILD ?= build
-TOP_BUILD = $(BUILD)/trace_router
+TOP_LEVEL = trace_router$(GRADE_SUFFIX)
+export TOP_GRADE = $(GRADE)
+TOP_BUILD = $(BUILD)/$(TOP_LEVEL)
 TOP_RTL = $(wildcard rtl/*.sv)
-TOP_SDC = constraints/trace_router.sdc
+TOP_SDC = constraints/$(TOP_LEVEL).sdc
+TOP_SETTINGS = $(if $(GRADE),flow/$(TOP_LEVEL).cfg)
 TOP_SYNTH_SCRIPT = tools/top_synth.tcl
 TOP_LOGS = $(TOP_BUILD)/logs
 TOP_THREADS = 4
 
 # The tile's abstract and corner models: the routed tile's own views, or
 # until they exist views taken from its placed database
-TOP_TILE_DB ?= $(BUILD)/trace_tile/7_place.odb
+TOP_TILE_DB ?= $(BUILD)/$(TILE_LEVEL)/7_place.odb
 TOP_TILE_VIEWS = $(TOP_BUILD)/tile
-TILE_OWN_VIEWS ?= $(BUILD)/trace_tile/views
+TILE_OWN_VIEWS ?= $(BUILD)/$(TILE_LEVEL)/views
 ifneq ($(wildcard $(TILE_OWN_VIEWS)/trace_tile.lef),)
 TOP_TILE_VIEW_DIR ?= $(TILE_OWN_VIEWS)
 else
@@ -24,7 +27,7 @@ TOP_CORNERS = SS TT FF
 
 TOP_ENV = TOP_RESULTS=$(TOP_BUILD) TOP_NETLIST=$(TOP_BUILD)/synth/synth.v \
   TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_TILE_LIB=$(TOP_TILE_LIB)
-TOP_LAYOUT_SCRIPTS = flow/top_read.tcl $(TOP_SDC)
+TOP_LAYOUT_SCRIPTS = flow/top_read.tcl $(TOP_SDC) $(TOP_SETTINGS)
 
 .PHONY: top-synth top-tile-views top-floorplan top-place top-picture top-flow top-report top-scan-check \
   top-scan-check-test top-early
@@ -51,12 +54,12 @@ top-synth: $(TOP_BUILD)/synth/synth.v
 
 # Tile views, one corner a session
 $(addprefix $(TOP_TILE_VIEWS)/,trace_tile.lef $(foreach corner,$(TOP_CORNERS),trace_tile_$(corner).lib)) &: \
-  $(TOP_TILE_DB) flow/top_tile_views.tcl
+  $(TOP_TILE_DB) flow/top_tile_views.tcl $(TILE_SDC)
 	@echo "== top tile views"
 	@mkdir -p $(TOP_LOGS) $(TOP_TILE_VIEWS)
 	@cp $(TOP_TILE_DB) $(TOP_TILE_VIEWS)/source.odb
 	@for corner in $(TOP_CORNERS); do \
-	  TOP_CORNER=$$corner TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) TOP_TILE_DB=$(TOP_TILE_VIEWS)/source.odb \
+	  TOP_CORNER=$$corner TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) TOP_TILE_DB=$(TOP_TILE_VIEWS)/source.odb TOP_TILE_SDC=$(TILE_SDC) \
 	    $(PNR) -threads $(TOP_THREADS) -exit flow/top_tile_views.tcl > $(TOP_LOGS)/tile_views_$$corner.log 2>&1 \
 	    || { tail -30 $(TOP_LOGS)/tile_views_$$corner.log; exit 1; }; \
 	done
@@ -84,7 +87,7 @@ $(TOP_BUILD)/3_3_detailed_place.def: flow/top_place.tcl flow/top_scan_stitch.tcl
 top-place: $(TOP_BUILD)/3_3_detailed_place.def
 
 # Picture of the placed top
-doc/images/trace_router_placed.png: $(TOP_BUILD)/3_3_detailed_place.def flow/top_picture.tcl
+doc/images/$(TOP_LEVEL)_placed.png: $(TOP_BUILD)/3_3_detailed_place.def flow/top_picture.tcl
 	@echo "== top picture"
 	@mkdir -p doc/images
 	@TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_PICTURE_DEF=$(TOP_BUILD)/3_3_detailed_place.def TOP_PICTURE=$@ \
@@ -92,7 +95,7 @@ doc/images/trace_router_placed.png: $(TOP_BUILD)/3_3_detailed_place.def flow/top
 	  || { tail -30 $(TOP_LOGS)/picture.log; exit 1; }
 	@test -s $@
 
-top-picture: doc/images/trace_router_placed.png
+top-picture: doc/images/$(TOP_LEVEL)_placed.png
 
 # Placed timing in every mode at the slow and the fast corner
 # The layout's own view (flow) reads the constraints without a mode.
@@ -127,7 +130,7 @@ top-scan-check-test: $(TOP_BUILD)/3_3_detailed_place.def scripts/check_top_scan.
 # tile views that the top was placed with
 top-early: $(TOP_BUILD)/3_3_detailed_place.def
 	@echo "== top early sign-off"
-	signoff run signoff/trace_router.toml -j $(TOP_THREADS) --early $(TOP_BUILD)/3_3_detailed_place.def \
+	signoff run signoff/$(TOP_LEVEL).toml -j $(TOP_THREADS) --early $(TOP_BUILD)/3_3_detailed_place.def \
 	  -D tile_views=$(TOP_TILE_VIEW_DIR)
 
 top-flow: top-place top-report top-scan-check top-scan-check-test top-picture
@@ -135,8 +138,8 @@ top-flow: top-place top-report top-scan-check top-scan-check-test top-picture
 # Top from placement to GDS
 TOP_ROUTE_THREADS = 6
 TOP_ROUTE_ENV = TOP_RESULTS=$(TOP_BUILD) TOP_TILE_VIEW_DIR=$(TOP_TILE_VIEW_DIR) TOP_THREADS=$(TOP_ROUTE_THREADS)
-TOP_ROUTE_SCRIPTS = flow/top_libraries.tcl $(TOP_SDC)
-TOP_TILE_GDS ?= $(BUILD)/trace_tile/final.gds
+TOP_ROUTE_SCRIPTS = flow/top_libraries.tcl $(TOP_SDC) $(TOP_SETTINGS)
+TOP_TILE_GDS ?= $(BUILD)/$(TILE_LEVEL)/final.gds
 
 .PHONY: top-cts top-groute top-route top-final top-gds top-route-picture top-power-sources top-layout
 
@@ -187,7 +190,7 @@ top-final: $(TOP_BUILD)/final.def
 top-gds: $(TOP_BUILD)/final.gds
 
 # Picture of the routed top
-doc/images/trace_router.png: $(TOP_BUILD)/final.def flow/top_route_picture.tcl
+doc/images/$(TOP_LEVEL).png: $(TOP_BUILD)/final.def flow/top_route_picture.tcl
 	@echo "== top routed picture"
 	@mkdir -p doc/images
 	@TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_PICTURE_DEF=$(TOP_BUILD)/final.def TOP_PICTURE=$@ \
@@ -195,13 +198,23 @@ doc/images/trace_router.png: $(TOP_BUILD)/final.def flow/top_route_picture.tcl
 	  || { tail -30 $(TOP_LOGS)/route_picture.log; exit 1; }
 	@test -s $@
 
-top-route-picture: doc/images/trace_router.png
+top-route-picture: doc/images/$(TOP_LEVEL).png
 
 # Bump feed points for the sign-off drop analysis, read from the grid as built
+ifeq ($(GRADE),)
 signoff/trace_router.bumps.toml: $(TOP_BUILD)/2_pdn.def flow/top_power_sources.tcl flow/top_bumps.tcl
 	$(call top_layout,flow/top_power_sources.tcl,power_sources)
 	@cp $(TOP_BUILD)/power_sources.toml $@
 
 top-power-sources: signoff/trace_router.bumps.toml
+else
+# A grade keeps the release's grid and bumps, and its sign-off reads the
+# release's feed points, so the grade's own must equal them
+top-power-sources: $(TOP_BUILD)/2_pdn.def flow/top_power_sources.tcl flow/top_bumps.tcl
+	$(call top_layout,flow/top_power_sources.tcl,power_sources)
+	@cmp $(TOP_BUILD)/power_sources.toml signoff/trace_router.bumps.toml \
+	  || { echo "the grade's bump feed points differ from the release's"; exit 1; }
+	@echo "bumps: the grade's feed points equal the release's"
+endif
 
 top-layout: top-gds top-route-picture top-power-sources
