@@ -22,4 +22,4 @@ set die [$block getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $dbu} }]
 set resolution [expr {([lindex $area 2] - [lindex $area 0]) / 800.0}]
 file mkdir doc/images
-save_image -area $area -resolution $resolution [file normalize doc/images/trace_tile.png]
+save_image -area $area -resolution $resolution [file normalize doc/images/${level}.png]

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] top_libraries.tcl]
 
 read_def $results/3_3_detailed_place.def
-read_sdc constraints/trace_router.sdc
+read_sdc $sdc_file
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] top_read.tcl]
 
 read_verilog $::env(TOP_NETLIST)
 link_design trace_router
-read_sdc constraints/trace_router.sdc
+read_sdc $sdc_file
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

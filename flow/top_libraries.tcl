@@ -20,32 +20,10 @@ if {[llength $corners] > 1} {
   define_corners {*}$corners
 }
 
-# Technology, cells and macros
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeram7_256x256.lef
-read_lef $platform/lef/fakeram7_256x32.lef
-read_lef $tile_views/trace_tile.lef
-
-# Timing views of each corner, the tile's own model among them
-set lib_dir $platform/lib/NLDM
-foreach corner_name $corners {
-  set scope {}
-  if {[llength $corners] > 1} {
-    set scope [list -corner $corner_name]
-  }
-  foreach vt {RVT LVT} {
-    read_liberty {*}$scope $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner_name}_nldm_220123.lib
-    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-      read_liberty {*}$scope $lib_dir/asap7sc7p5t_${group}_${vt}_${corner_name}_nldm_${date}.lib.gz
-    }
-  }
-  read_liberty {*}$scope $lib_dir/fakeram7_256x256.lib
-  read_liberty {*}$scope $lib_dir/fakeram7_256x32.lib
-  read_liberty {*}$scope $tile_views/trace_tile_${corner_name}.lib
-}
+# Constraints and cell flavors
+set sdc_file constraints/trace_router.sdc
+set flavors {RVT LVT}
+set lef_flavors {R L}
 
 # Layers and cells
 # Signals route on M2 to M7. Clock wires are priced on M5, whose 19 ohm/um
@@ -62,11 +40,44 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* DHL* DLL* DFFASRHQN*
 set setup_margin 10
 set hold_margin 5
 
+# Speed grade
+# A grade's own settings file overrides the release's settings above.
+if {[info exists ::env(TOP_GRADE)] && $::env(TOP_GRADE) ne ""} {
+  source flow/trace_router_$::env(TOP_GRADE).cfg
+}
+
+# Technology, cells and macros
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $lef_flavors {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram7_256x256.lef
+read_lef $platform/lef/fakeram7_256x32.lef
+read_lef $tile_views/trace_tile.lef
+
+# Timing views of each corner, the tile's own model among them
+set lib_dir $platform/lib/NLDM
+foreach corner_name $corners {
+  set scope {}
+  if {[llength $corners] > 1} {
+    set scope [list -corner $corner_name]
+  }
+  foreach vt $flavors {
+    read_liberty {*}$scope $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner_name}_nldm_220123.lib
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      read_liberty {*}$scope $lib_dir/asap7sc7p5t_${group}_${vt}_${corner_name}_nldm_${date}.lib.gz
+    }
+  }
+  read_liberty {*}$scope $lib_dir/fakeram7_256x256.lib
+  read_liberty {*}$scope $lib_dir/fakeram7_256x32.lib
+  read_liberty {*}$scope $tile_views/trace_tile_${corner_name}.lib
+}
+
 # Constraints and estimates for a stage behind the tree
 proc read_constraints {} {
-  global platform dont_use signal_layers clock_layers
+  global platform dont_use signal_layers clock_layers sdc_file
   set ::clock_tree_built 1
-  read_sdc constraints/trace_router.sdc
+  read_sdc $sdc_file
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
   set_dont_use $dont_use

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] top_read.tcl]
 source [file join [file dirname [info script]] top_bumps.tcl]
 
 read_def $results/1_floorplan.def
-read_sdc constraints/trace_router.sdc
+read_sdc $sdc_file
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

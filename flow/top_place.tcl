@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] top_read.tcl]
 
 read_def $results/2_scan.def
-read_sdc constraints/trace_router.sdc
+read_sdc $sdc_file
 source $platform/setRC.tcl
 
 # Layers and cells for repair

@@ -4,9 +4,20 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set results $::env(TOP_RESULTS)
 file mkdir $results
 
+# Constraints and cell flavors
+set sdc_file constraints/trace_router.sdc
+set flavors {RVT LVT}
+set lef_flavors {R L}
+
+# Speed grade
+# A grade's own settings file overrides the release's settings above.
+if {[info exists ::env(TOP_GRADE)] && $::env(TOP_GRADE) ne ""} {
+  source flow/trace_router_$::env(TOP_GRADE).cfg
+}
+
 # Technology, cells and macros
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L} {
+foreach vt $lef_flavors {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $platform/lef/fakeram7_256x256.lef
@@ -21,7 +32,7 @@ if {[info exists ::env(TOP_CORNER)]} {
   set corner $::env(TOP_CORNER)
 }
 set lib_dir $platform/lib/NLDM
-foreach vt {RVT LVT} {
+foreach vt $flavors {
   read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   foreach group {AO INVBUF OA SIMPLE} {
     read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]

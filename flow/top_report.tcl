@@ -9,7 +9,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
 read_def $results/3_3_detailed_place.def
-read_sdc constraints/trace_router.sdc
+read_sdc $sdc_file
 source $platform/setRC.tcl
 estimate_parasitics -placement
 

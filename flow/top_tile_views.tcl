@@ -35,7 +35,11 @@ if {$corner eq "SS"} {
 # drivers, because the model would otherwise count the driving cell into
 # every arc.
 set ::SIGNOFF_MODE func
-set source [open constraints/trace_tile.sdc]
+set tile_sdc constraints/trace_tile.sdc
+if {[info exists ::env(TOP_TILE_SDC)]} {
+  set tile_sdc $::env(TOP_TILE_SDC)
+}
+set source [open $tile_sdc]
 set lines [lsearch -all -inline -not -regexp [split [read $source] "\n"] {^\s*set_driving_cell}]
 close $source
 set copy [open $views/trace_tile_model.sdc w]

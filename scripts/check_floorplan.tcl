@@ -5,7 +5,7 @@ set def_file $build_dir/7_place.def
 if {[info exists ::env(FLOORPLAN_DEF)]} {
   set def_file $::env(FLOORPLAN_DEF)
 }
-set limits_file signoff/trace_tile.limits.toml
+set limits_file signoff/$level.limits.toml
 
 read_lef $tech_lef
 foreach lef $cell_lefs {
