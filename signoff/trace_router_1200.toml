@@ -1,0 +1,118 @@
+# Trace router top, 1.2 GHz grade
+# The grade keeps the release's grid and bump sites, so the release's bump
+# feed points serve it.
+include = ["signoff/trace_router_1200.limits.toml", "signoff/trace_router.bumps.toml"]
+design = "designs/trace_router_1200.json"
+
+# Routed, filled top, from the build folder or a copy of it (-D top_build=...)
+[files]
+synth = "$top_build/synth/synth.v"
+def = "$top_build/final.def"
+gds = "$top_build/final.gds"
+
+# The tile's abstract and models: the routed grade tile's own views, or
+# those that the top's flow takes from the placed tile (-D tile_views=...)
+[vars]
+tile_views = "build/trace_tile_1200/views"
+top_build = "build/trace_router_1200"
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+# The tile's abstract and models
+[[macro]]
+name = "trace_tile"
+lef = "$tile_views/trace_tile.lef"
+gds = "build/trace_tile_1200/final.gds"
+lib = { slow = "$tile_views/trace_tile_SS.lib", typical = "$tile_views/trace_tile_TT.lib", fast = "$tile_views/trace_tile_FF.lib" }
+
+# The workload run gives the activity over its peak phase, in which every
+# processor output toggles while the engines route a set and load it. The
+# drop is judged from the bump sites that the grid step writes
+# (signoff/trace_router.bumps.toml).
+[power]
+workload = "test=workload,seed=1"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
+mode = "func"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/trace_router_1200.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/trace_router_1200.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/trace_router_1200.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and the top's segment that ends each chain are added in layout, after the tiles' chains"
+
+# Crossings between the core and test clocks, and the asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.mbist_done", "u_tap.mbist_start"]
+reason = "BIST done enters the TAP through a sync_2ff, and the BIST start bit enters the core through another"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.mbist_select"]
+reason = "the SRAM number is held before the start bit rises, and the BIST controller takes it only on the synchronized rising start"
+
+[[crossing]]
+scheme = "static"
+from = ["u_mbist.mbist_fail", "u_mbist.mbist_ran_select"]
+to = ["u_tap.dr_shift"]
+reason = "fail and the SRAM number of the run are stable while done is high, and MBIST_STATUS is read for them only with done set; a capture while BIST runs returns done low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.stage1", "u_reset.stage2"]
+reason = "rst_n is released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+reason = "the synchronizer's output falls at once when rst_n is asserted, so the registers that take it as a synchronous reset (the unit, spine, row and port copies and the stream ports' control registers) see the assertion at any time; they stay in reset for at least 16 cycles, and the release reaches them only through the synchronizer; the bench's resets run asserts rst_n in mid-traffic"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "trst_n clears the TAP's registers asynchronously, and the tester holds tms high while it rises, so the TAP stays in Test-Logic-Reset whichever tck edge comes first"
+
+# Hold margin at the fast and typical corners, in every mode
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_mbist_FF_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_func_TT_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_shift_TT_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_mbist_TT_ns"
+min = 0.010
