@@ -26,6 +26,13 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Trim the hold padding where a grade's settings ask for it
+if {[info exists hold_trim_slack]} {
+  source flow/hold_trim.tcl
+  set trimmed [trim_hold_buffers $hold_trim_slack $hold_trim_margin]
+  puts "hold trim: $trimmed hold buffers taken off paths within $hold_trim_slack ps of failing setup"
+}
 detailed_placement
 check_placement -verbose
 global_connect
