@@ -6,7 +6,9 @@ CHECKS_BUILD ?= $(BUILD)/checks
 KIT_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog
 KIT_CELL_MODELS = $(wildcard $(KIT_VERILOG)/stdcell/asap7sc7p5t_*.v) $(KIT_VERILOG)/stdcell/empty.v
 LVT_CELL_MODELS = $(addprefix $(CHECKS_BUILD)/models/lvt_,$(notdir $(KIT_CELL_MODELS)))
-GATE_MODELS = $(KIT_CELL_MODELS) $(LVT_CELL_MODELS)
+SLVT_CELL_MODELS = $(addprefix $(CHECKS_BUILD)/models/slvt_,$(notdir $(KIT_CELL_MODELS)))
+VT_CELL_MODELS = $(LVT_CELL_MODELS) $(SLVT_CELL_MODELS)
+GATE_MODELS = $(KIT_CELL_MODELS) $(VT_CELL_MODELS)
 BENCH_SRAM_MODELS = tb/models/fakeram7_256x256.v tb/models/fakeram7_256x32.v
 KIT_SRAM_MODELS = $(KIT_VERILOG)/fakeram7_256x256.v $(KIT_VERILOG)/fakeram7_256x32.v
 KIT_SEQ_MODELS = $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -21,16 +23,26 @@ TOP_FINAL_DEF ?= $(BUILD)/trace_router/final.def
 TARGETS_TILE_LEF ?= $(TOP_TILE_LEF)
 LATENCY_BLOCK_SIZE ?= --lanes-per-block 64 --inputs-per-block 256
 
+# Core clock period of the benches that fix one, in ns: empty runs them at the
+# release's 0.943 ns with no plusarg, CHECK_PERIOD_NS=0.833 at the 1.2 GHz grade's
+CHECK_PERIOD_NS ?=
+CHECK_PERIOD_PLUSARG = $(if $(CHECK_PERIOD_NS),+period_ns=$(CHECK_PERIOD_NS))
+
 .PHONY: checks checks-test scan-shift-tile scan-shift-top scan-shift-test reset-x reset-x-test reset-x-gate \
   reset-x-gate-test targets targets-test
 
-# LVT cell models
-# The kit has Verilog for its RVT cells only. The LVT cells have the same
-# functions, so renamed copies in the build folder stand in for them, less
-# the primitive tables that the RVT files already define.
+# LVT and SLVT cell models
+# The kit has Verilog for its RVT cells only. The LVT and SLVT cells have the
+# same functions, so renamed copies in the build folder stand in for them, less
+# the primitive tables that the RVT files already define. The kit's LVT cells
+# end in _ASAP7_75t_L and its SLVT cells in _ASAP7_75t_SL.
 $(CHECKS_BUILD)/models/lvt_%.v: $(KIT_VERILOG)/stdcell/%.v
 	@mkdir -p $(dir $@)
 	@sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+$(CHECKS_BUILD)/models/slvt_%.v: $(KIT_VERILOG)/stdcell/%.v
+	@mkdir -p $(dir $@)
+	@sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
 
 # Run the scan shift bench on a netlist
 # $(1) run name, $(2) top module, $(3) netlists, $(4) models, $(5) bench options
@@ -44,27 +56,27 @@ define scan_shift
 endef
 
 # Scan shift through every chain of the routed tile
-scan-shift-tile: $(TILE_FINAL_NETLIST) $(LVT_CELL_MODELS)
+scan-shift-tile: $(TILE_FINAL_NETLIST) $(VT_CELL_MODELS)
 	@echo "== scan shift: trace_tile final netlist"
 	$(call scan_shift,scan_tile,trace_tile,$(TILE_FINAL_NETLIST),$(GATE_MODELS))
 
 .PHONY: scan-shift-top-placed bist-gate bist-gate-test
 
 # Scan shift through the routed top and its eight routed tiles
-scan-shift-top: $(TOP_FINAL_NETLIST) $(TILE_FINAL_NETLIST) $(LVT_CELL_MODELS)
+scan-shift-top: $(TOP_FINAL_NETLIST) $(TILE_FINAL_NETLIST) $(VT_CELL_MODELS)
 	@echo "== scan shift: trace_router final netlist with the final tiles"
 	$(call scan_shift,scan_top,trace_router,$(TOP_FINAL_NETLIST) $(TILE_FINAL_NETLIST),$(GATE_MODELS) \
 	  $(BENCH_SRAM_MODELS),$(call SIM_DEFINE,SCAN_TOP))
 
 # The same on the placed top, before it is routed
-scan-shift-top-placed: $(TOP_PLACED_NETLIST) $(TILE_FINAL_NETLIST) $(LVT_CELL_MODELS)
+scan-shift-top-placed: $(TOP_PLACED_NETLIST) $(TILE_FINAL_NETLIST) $(VT_CELL_MODELS)
 	@echo "== scan shift: trace_router placed netlist with the final tiles"
 	$(call scan_shift,scan_top_placed,trace_router,$(TOP_PLACED_NETLIST) $(TILE_FINAL_NETLIST),$(GATE_MODELS) \
 	  $(BENCH_SRAM_MODELS),$(call SIM_DEFINE,SCAN_TOP))
 
 # The shift must fail on a tile with one flop cut off scan_en, whose chains
 # still trace whole
-scan-shift-test: $(TILE_FINAL_NETLIST) $(LVT_CELL_MODELS)
+scan-shift-test: $(TILE_FINAL_NETLIST) $(VT_CELL_MODELS)
 	@echo "== scan shift on a tile with a scan enable fault"
 	@mkdir -p $(CHECKS_BUILD)/scan_fault
 	@python3 tests/cases/scan_shift_fault.py $(TILE_FINAL_NETLIST) $(CHECKS_BUILD)/scan_fault/trace_tile.v
@@ -79,11 +91,11 @@ scan-shift-test: $(TILE_FINAL_NETLIST) $(LVT_CELL_MODELS)
 # Memory BIST bench on the routed top with the bench SRAM models, whose
 # +sram_fault=N plants a stuck bit in SRAM N
 bist_gate_sim = $(SIM_RUN) $(SIM_GATE_OPTIONS) tests/bist_gate/bist_gate_tb.sv $(TOP_FINAL_NETLIST) \
-  $(TILE_FINAL_NETLIST) $(GATE_MODELS) $(BENCH_SRAM_MODELS) --top bist_gate_tb $(1)
+  $(TILE_FINAL_NETLIST) $(GATE_MODELS) $(BENCH_SRAM_MODELS) --top bist_gate_tb $(CHECK_PERIOD_PLUSARG) $(1)
 BIST_GATE_FAULTS ?= 0 1 2 3 4 5
 
 # BIST of all six SRAMs through the TAP
-bist-gate: $(TOP_FINAL_NETLIST) $(TILE_FINAL_NETLIST) $(LVT_CELL_MODELS)
+bist-gate: $(TOP_FINAL_NETLIST) $(TILE_FINAL_NETLIST) $(VT_CELL_MODELS)
 	@echo "== memory BIST through the TAP: trace_router final netlist"
 	@mkdir -p $(CHECKS_BUILD)/bist_gate
 	@$(call bist_gate_sim) > $(CHECKS_BUILD)/bist_gate/bist.log 2>&1 \
@@ -92,7 +104,7 @@ bist-gate: $(TOP_FINAL_NETLIST) $(TILE_FINAL_NETLIST) $(LVT_CELL_MODELS)
 	@tail -1 $(CHECKS_BUILD)/bist_gate/bist.log | grep '^BENCH PASS'
 
 # A stuck bit in each SRAM must fail that SRAM's run and no other check
-bist-gate-test: $(TOP_FINAL_NETLIST) $(TILE_FINAL_NETLIST) $(LVT_CELL_MODELS)
+bist-gate-test: $(TOP_FINAL_NETLIST) $(TILE_FINAL_NETLIST) $(VT_CELL_MODELS)
 	@echo "== memory BIST with a stuck bit in SRAMs $(BIST_GATE_FAULTS) in turn"
 	@mkdir -p $(CHECKS_BUILD)/bist_fault
 	@for sram in $(BIST_GATE_FAULTS); do \
@@ -112,16 +124,16 @@ bist-gate-test: $(TOP_FINAL_NETLIST) $(TILE_FINAL_NETLIST) $(LVT_CELL_MODELS)
 reset-x:
 	@echo "== four-state reset: control outputs of trace_router"
 	@mkdir -p $(CHECKS_BUILD)/reset_x
-	@$(SIM_RUN) -f tests/reset_x/files.f $(KIT_SEQ_MODELS) $(KIT_SRAM_MODELS) --top reset_x_tb \
+	@$(SIM_RUN) -f tests/reset_x/files.f $(KIT_SEQ_MODELS) $(KIT_SRAM_MODELS) --top reset_x_tb $(CHECK_PERIOD_PLUSARG) \
 	  > $(CHECKS_BUILD)/reset_x/reset_x.log 2>&1 || { grep -v warning $(CHECKS_BUILD)/reset_x/reset_x.log | tail -20; exit 1; }
 	@grep 'reset x' $(CHECKS_BUILD)/reset_x/reset_x.log
 	@tail -1 $(CHECKS_BUILD)/reset_x/reset_x.log | grep '^BENCH PASS'
 
 # The same check on the routed top and tiles
 reset_x_gate_sim = $(SIM_RUN) $(SIM_GATE_OPTIONS) tests/reset_x/reset_x_tb.sv $(1) $(TILE_FINAL_NETLIST) \
-  $(GATE_MODELS) $(KIT_SRAM_MODELS) --top reset_x_tb
+  $(GATE_MODELS) $(KIT_SRAM_MODELS) --top reset_x_tb $(CHECK_PERIOD_PLUSARG)
 
-reset-x-gate: $(TOP_FINAL_NETLIST) $(TILE_FINAL_NETLIST) $(LVT_CELL_MODELS)
+reset-x-gate: $(TOP_FINAL_NETLIST) $(TILE_FINAL_NETLIST) $(VT_CELL_MODELS)
 	@echo "== four-state reset: control outputs of the trace_router final netlist"
 	@mkdir -p $(CHECKS_BUILD)/reset_x_gate
 	@$(call reset_x_gate_sim,$(TOP_FINAL_NETLIST)) > $(CHECKS_BUILD)/reset_x_gate/reset_x.log 2>&1 \
@@ -131,7 +143,7 @@ reset-x-gate: $(TOP_FINAL_NETLIST) $(TILE_FINAL_NETLIST) $(LVT_CELL_MODELS)
 
 # The gate-level check must fail on a netlist whose reply-valid output
 # buffer has an undriven input
-reset-x-gate-test: $(TOP_FINAL_NETLIST) $(TILE_FINAL_NETLIST) $(LVT_CELL_MODELS)
+reset-x-gate-test: $(TOP_FINAL_NETLIST) $(TILE_FINAL_NETLIST) $(VT_CELL_MODELS)
 	@echo "== four-state reset on a netlist with an undriven output buffer"
 	@mkdir -p $(CHECKS_BUILD)/reset_gate_fault
 	@python3 tests/cases/reset_x_gate_fault.py $(TOP_FINAL_NETLIST) pkt_out_tvalid \
@@ -151,7 +163,7 @@ reset-x-test:
 	  > $(CHECKS_BUILD)/reset_fault/files.f
 	@grep -q step_counter_no_reset $(CHECKS_BUILD)/reset_fault/files.f
 	@if $(SIM_RUN) -f $(CHECKS_BUILD)/reset_fault/files.f $(KIT_SEQ_MODELS) $(KIT_SRAM_MODELS) --top reset_x_tb \
-	  > $(CHECKS_BUILD)/reset_fault/reset_x.log 2>&1; then \
+	  $(CHECK_PERIOD_PLUSARG) > $(CHECKS_BUILD)/reset_fault/reset_x.log 2>&1; then \
 	  echo "the reset check passed a step tag without reset"; exit 1; fi
 	@grep -m 2 'trace_step is' $(CHECKS_BUILD)/reset_fault/reset_x.log
 	@grep 'unknown samples' $(CHECKS_BUILD)/reset_fault/reset_x.log

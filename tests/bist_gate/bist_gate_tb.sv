@@ -49,14 +49,36 @@ module bist_gate_tb;
     .scan_out       ()
   );
 
-  // Drive the core clock at 0.943 ns in whole picoseconds
-  always begin
-    #0.472 clk_core = 1'b1;
-    #0.471 clk_core = 1'b0;
+  // Drive the core clock in whole picoseconds, the low phase first and the
+  // longer of the two: 472 and 471 ps at the release's 0.943 ns (the
+  // default), 417 and 416 ps at the 1.2 GHz grade's +period_ns=0.833
+  function automatic int core_period_ps();
+    real period_ns = 0.943;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    return int'(period_ns * 1000.0);
+  endfunction
+
+  int period_ps;
+  int clk_low_ps;
+  int clk_high_ps;
+
+  initial begin
+    period_ps = core_period_ps();
+    if (period_ps < 2) begin
+      $fatal(1, "bist gate: +period_ns gives a period of %0d ps", period_ps);
+    end
+    clk_low_ps = (period_ps + 1) / 2;
+    clk_high_ps = period_ps - clk_low_ps;
+    forever begin
+      #(clk_low_ps * 1ps) clk_core = 1'b1;
+      #(clk_high_ps * 1ps) clk_core = 1'b0;
+    end
   end
 
   // Start TCK off the core clock's grid. The two periods in picoseconds share
-  // no factor, so the TCK edges sweep every phase of the core clock.
+  // no factor (40,000 against 943, or 833 at the grade), so the TCK edges
+  // sweep every phase of the core clock: by 394 ps a TCK cycle at 0.943 ns,
+  // by 16 ps a TCK cycle at 0.833 ns.
   real tck_offset = 7.3;
 
   initial begin
@@ -207,7 +229,8 @@ module bist_gate_tb;
     logic        unused;
     string       failed_list;
 
-    $display("bist gate: clk_core 0.943 ns, tck %0.1f ns, first tck edge at %0.3f ns", TCK_PERIOD, tck_offset);
+    $display("bist gate: clk_core %0.3f ns, tck %0.1f ns, first tck edge at %0.3f ns", core_period_ps() / 1000.0,
+             TCK_PERIOD, tck_offset);
 
     // Hold both resets across several TCK cycles with every clock running
     repeat (RESET_TCK_CYCLES) @(negedge tck);

@@ -3,11 +3,14 @@
 #
 # The sign-off bench cannot override parameters, so this top builds the same
 # testbench around trace_router with another ENGINES. Run it from the
-# repository root; BUILD names the build folder.
+# repository root; BUILD names the build folder, and PERIOD_NS the core clock
+# period that every run takes (the release's 0.943 ns unless given, 0.833 for
+# the 1.2 GHz grade).
 
 set -u
 BUILD=${BUILD:-build/engines}
 JOBS=${JOBS:-3}
+PERIOD_NS=${PERIOD_NS:-0.943}
 status=0
 
 for engines in ${ENGINES_LIST:-1 3 4}; do
@@ -25,7 +28,7 @@ for engines in ${ENGINES_LIST:-1 3 4}; do
         name=$(echo "$run" | tr -d '+' | tr ' ' ',')
         log=$folder/$name.log
         # shellcheck disable=SC2086
-        "$folder/obj/engines_tb" $run +period_ns=0.943 > "$log" 2>&1
+        "$folder/obj/engines_tb" $run +period_ns="$PERIOD_NS" > "$log" 2>&1
         grep "FIGURE swap_cycles" "$log"
         # The simulator adds its own report lines, which start with "- "
         if [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" "$log"; then

@@ -23,15 +23,30 @@ module mbist_tb;
 
   always #20ns tck = ~tck;
 
-  // Run clk_core at 0.943 ns; core_shift stretches one low phase to move it against tck
+  // Core clock period in whole picoseconds: the release's 0.943 ns unless
+  // +period_ns= gives another (0.833 for the 1.2 GHz grade)
+  function automatic int core_period_ps();
+    real period_ns = 0.943;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    return int'(period_ns * 1000.0);
+  endfunction
+
+  // Run clk_core at that period, the low phase first and the shorter (471 and
+  // 472 ps at 0.943 ns, 416 and 417 ps at 0.833 ns); core_shift stretches one
+  // low phase to move it against tck
   initial begin
     int phase_ps;
+    int period_ps;
+    period_ps = core_period_ps();
+    if (period_ps < 2) begin
+      $fatal(1, "+period_ns gives a period of %0d ps", period_ps);
+    end
     if ($value$plusargs("core_phase_ps=%d", phase_ps)) begin
       #(phase_ps * 1ps);
     end
     forever begin
-      #471ps clk_core = 1'b1;
-      #472ps clk_core = 1'b0;
+      #((period_ps / 2) * 1ps) clk_core = 1'b1;
+      #((period_ps - period_ps / 2) * 1ps) clk_core = 1'b0;
       if (core_shift > 0ns) begin
         #(core_shift);
         core_shift = 0ns;
@@ -458,11 +473,13 @@ module mbist_tb;
     end
   endtask
 
+  // Assert and release the core reset at a random point of the core period,
+  // up to 900 ps into it at 0.943 ns and the same share of another period
   task automatic core_reset(input int cycles);
-    #($urandom_range(900) * 1ps);
+    #($urandom_range(core_period_ps() * 900 / 943) * 1ps);
     rst_n = 1'b0;
     core_cycles(cycles);
-    #($urandom_range(900) * 1ps);
+    #($urandom_range(core_period_ps() * 900 / 943) * 1ps);
     rst_n = 1'b1;
   endtask
 
@@ -531,7 +548,7 @@ module mbist_tb;
     wait_for_access(20000, seen);
     check_that(seen, $sformatf("SRAM %0d: run started", n));
     core_cycles(run_cycles);
-    #($urandom_range(942) * 1ps);
+    #($urandom_range(core_period_ps() - 1) * 1ps);
     ends_before = end_count;
     fork
       trst_pulse();
@@ -565,6 +582,9 @@ module mbist_tb;
   end
 
   initial begin
+    if ($test$plusargs("period_ns=")) begin
+      $display("[%0t] clk_core %0.3f ns from +period_ns", $time, core_period_ps() / 1000.0);
+    end
     $display("[%0t] reset", $time);
     #100ns;
     trst_n = 1'b1;
@@ -766,9 +786,11 @@ module mbist_tb;
     core_cycles(200);
     check_that(end_count == ends_before && !bist_gnt, "no grant and no bist_end for a withdrawn request");
 
+    // Each run stretches one low phase by one more sixth of the core period,
+    // to the nearest picosecond: 157 ps at 0.943 ns, 139 ps at 0.833 ns
     $display("[%0t] runs at several tck and clk_core phases", $time);
     for (int p = 0; p < 6; p++) begin
-      core_shift = 0.157ns * (p + 1);
+      core_shift = ((core_period_ps() + 3) / 6 * (p + 1)) * 1ps;
       grant_delay = p;
       bist_run(p, 1'b0);
       trst_abort((p + 3) % SRAMS, 300 + 211 * p);

@@ -5,7 +5,7 @@ module reset_x_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam real CORE_PERIOD = 0.943;
+  localparam real RELEASE_PERIOD = 0.943;
   localparam real TCK_PERIOD = 40.0;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int TCK_RESET_CYCLES = 2;
@@ -39,7 +39,35 @@ module reset_x_tb;
 
   trace_router dut (.*);
 
-  always #(CORE_PERIOD / 2) clk_core = ~clk_core;
+  // Core clock period: the release's 0.943 ns unless +period_ns= gives another
+  function automatic real core_period();
+    real period_ns = RELEASE_PERIOD;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    return period_ns;
+  endfunction
+
+  // Without +period_ns the clock toggles every 0.943 / 2 ns, as release 1.1's
+  // runs did, which the simulator rounds to 472 ps (a period of 944 ps). With
+  // +period_ns it runs at that period in whole picoseconds, the low phase first
+  // and the longer: 417 and 416 ps at the 1.2 GHz grade's 0.833 ns.
+  initial begin
+    int period_ps;
+    int low_ps;
+
+    if (!$test$plusargs("period_ns=")) begin
+      forever #(RELEASE_PERIOD / 2) clk_core = ~clk_core;
+    end
+    period_ps = int'(core_period() * 1000.0);
+    if (period_ps < 2) begin
+      $fatal(1, "reset x: +period_ns gives a period of %0d ps", period_ps);
+    end
+    low_ps = (period_ps + 1) / 2;
+    forever begin
+      #(low_ps * 1ps) clk_core = 1'b1;
+      #((period_ps - low_ps) * 1ps) clk_core = 1'b0;
+    end
+  end
+
   always #(TCK_PERIOD / 2) tck = ~tck;
 
   // Watch each domain's control outputs from the end of its first reset
@@ -127,12 +155,15 @@ module reset_x_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     $display("reset x: seed %0d", seed);
+    if ($test$plusargs("period_ns=")) begin
+      $display("reset x: clk_core %0.3f ns from +period_ns", int'(core_period() * 1000.0) / 1000.0);
+    end
 
     // Both resets at their minimum length from time 0
     fork
       begin
         core_cycles(CORE_RESET_CYCLES);
-        #(CORE_PERIOD / 4) rst_n = 1'b1;
+        #(core_period() / 4) rst_n = 1'b1;
         core_watch = 1'b1;
         $display("reset x: %t: rst_n released after %0d core cycles", $realtime, CORE_RESET_CYCLES);
       end
@@ -153,9 +184,9 @@ module reset_x_tb;
              TRAFFIC_CYCLES, commands, replies, unknown);
 
     // Core reset alone in mid-traffic
-    #(CORE_PERIOD / 3) rst_n = 1'b0;
+    #(core_period() / 3) rst_n = 1'b0;
     core_cycles(CORE_RESET_CYCLES);
-    #(CORE_PERIOD / 4) rst_n = 1'b1;
+    #(core_period() / 4) rst_n = 1'b1;
     core_cycles(TRAFFIC_CYCLES / 2);
     $display("reset x: core reset alone, %0d unknown so far", unknown);
 
