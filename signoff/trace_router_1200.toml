@@ -36,7 +36,7 @@ lib = { slow = "$tile_views/trace_tile_SS.lib", typical = "$tile_views/trace_til
 # drop is judged from the bump sites that the grid step writes
 # (signoff/trace_router.bumps.toml).
 [power]
-workload = "test=workload,seed=1"
+workload = "test=workload,seed=1,period_ns=0.833"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
 mode = "func"

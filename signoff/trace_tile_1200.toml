@@ -30,7 +30,7 @@ model = ["tb/models/fakeram7_256x32.v"]
 variant = ""
 
 [power]
-workload = "test=workload,seed=1"
+workload = "test=workload,seed=1,period_ns=0.833"
 from_ns = "tile_peak_start_ns"
 to_ns = "tile_peak_end_ns"
 mode = "func"
