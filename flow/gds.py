@@ -36,5 +36,12 @@ if empty:
     sys.exit(1)
 print(f"gds: {len(used)} cells, every one with a layout")
 
-layout.write(gds_file)
+# Write the grade's GDS without time stamps, so that it rebuilds byte for
+# byte; the release's keeps its write time
+if globals().get("timestamps", "1") == "1":
+    layout.write(gds_file)
+else:
+    save_options = pya.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(gds_file, save_options)
 print(f"gds: wrote {gds_file}")

@@ -8,7 +8,7 @@ def_file = globals()["def_file"]
 gds_file = globals()["gds_file"]
 tile_lef = globals()["tile_lef"]
 tile_gds = globals()["tile_gds"]
-flavors = ["R", "L"]
+flavors = globals().get("flavors", "R L").split()
 
 # Read the DEF with the platform's layer map
 # The LEF paths are given in full, because the technology file counts
@@ -49,5 +49,12 @@ if tile is None or tile.is_empty():
     sys.exit(1)
 print(f"gds: {len(used)} cells, every one but {len(empty)} SRAM black boxes with a layout")
 
-layout.write(gds_file)
+# Write the grade's GDS without time stamps, so that it rebuilds byte for
+# byte; the release's keeps its write time
+if globals().get("timestamps", "1") == "1":
+    layout.write(gds_file)
+else:
+    save_options = pya.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(gds_file, save_options)
 print(f"gds: wrote {gds_file}")
