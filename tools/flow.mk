@@ -26,6 +26,9 @@ TILE_LIBS = $(foreach flavor,RVT LVT,$(addprefix $(ASAP7_LIB_DIR)/asap7sc7p5t_,$
   tile-picture tile-early tile-flow tile-cts tile-groute tile-route tile-final tile-gds tile-route-report \
   tile-views tile-route-picture tile-layout
 
+# A grade's GDS is written without time stamps
+GDS_GRADE_OPTIONS = $(if $(GRADE),-rd timestamps=0)
+
 # Run one layout stage, keep its log and show its own lines
 # $(1) script, $(2) log name, $(3) environment of the run
 define tile_layout
@@ -106,7 +109,7 @@ $(TILE_BUILD)/12_final.odb: flow/final.tcl $(TILE_SETTINGS) $(TILE_BUILD)/11_rou
 $(TILE_BUILD)/final.gds: flow/gds.py $(TILE_BUILD)/12_final.odb
 	@echo "== tile gds"
 	@$(STREAM_RUN) -rd platform_dir=$(FLOW_HOME)/platforms/asap7 -rd def_file=$(TILE_BUILD)/12_final.def \
-	  -rd gds_file=$@ -r flow/gds.py > $(TILE_LOGS)/gds.log 2>&1 || { tail -30 $(TILE_LOGS)/gds.log; exit 1; }
+	  -rd gds_file=$@ $(GDS_GRADE_OPTIONS) -r flow/gds.py > $(TILE_LOGS)/gds.log 2>&1 || { tail -30 $(TILE_LOGS)/gds.log; exit 1; }
 	@grep '^gds: ' $(TILE_LOGS)/gds.log
 
 tile-cts: $(TILE_BUILD)/9_cts_repair.odb

@@ -141,6 +141,9 @@ TOP_ROUTE_ENV = TOP_RESULTS=$(TOP_BUILD) TOP_TILE_VIEW_DIR=$(TOP_TILE_VIEW_DIR) 
 TOP_ROUTE_SCRIPTS = flow/top_libraries.tcl $(TOP_SDC) $(TOP_SETTINGS)
 TOP_TILE_GDS ?= $(BUILD)/$(TILE_LEVEL)/final.gds
 
+# Cell flavors of the grade's top, whose repair may use SLVT cells
+TOP_GDS_FLAVORS = $(if $(GRADE),-rd flavors="R L SL")
+
 .PHONY: top-cts top-groute top-route top-final top-gds top-route-picture top-power-sources top-layout
 
 # Run one stage behind placement, keep its log and show its own lines
@@ -179,7 +182,8 @@ $(TOP_BUILD)/final.def: flow/top_final.tcl $(TOP_ROUTE_SCRIPTS) $(TOP_BUILD)/6_r
 $(TOP_BUILD)/final.gds: flow/top_gds.py $(TOP_BUILD)/final.def $(TOP_TILE_GDS)
 	@echo "== top gds"
 	@$(STREAM_RUN) -rd platform_dir=$(FLOW_HOME)/platforms/asap7 -rd def_file=$(TOP_BUILD)/final.def \
-	  -rd tile_lef=$(abspath $(TOP_TILE_LEF)) -rd tile_gds=$(abspath $(TOP_TILE_GDS)) -rd gds_file=$@ -r flow/top_gds.py \
+	  -rd tile_lef=$(abspath $(TOP_TILE_LEF)) -rd tile_gds=$(abspath $(TOP_TILE_GDS)) -rd gds_file=$@ \
+	  $(GDS_GRADE_OPTIONS) $(TOP_GDS_FLAVORS) -r flow/top_gds.py \
 	  > $(TOP_LOGS)/gds.log 2>&1 || { tail -30 $(TOP_LOGS)/gds.log; exit 1; }
 	@grep '^gds: ' $(TOP_LOGS)/gds.log
 
