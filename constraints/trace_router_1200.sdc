@@ -161,6 +161,15 @@ if {$mode eq "flow"} {
   # budget above, at the slow and the fast corner.
   set_multicycle_path -setup 10 -from [get_ports scan_en]
   set_multicycle_path -hold 9 -from [get_ports scan_en]
+
+  # Give the scan hops into the tiles ten core periods in layout as well.
+  # They carry data only in shift, where sign-off times them at 10 ns, and
+  # func and mbist drop them (above). At 0.833 ns the hops from a tile's
+  # lockup latch on the falling edge across the spine missed by up to
+  # 117 ps at placement and would only be buffered for it. Their hold check
+  # stays at the launch edge.
+  set_multicycle_path -setup 10 -to [get_pins {u_tile_*/scan_in[*]}]
+  set_multicycle_path -hold 9 -to [get_pins {u_tile_*/scan_in[*]}]
 }
 
 # Test access port
