@@ -30,7 +30,7 @@ test-tile:
 	$(call unit_test,trace_tile)
 
 test-bist:
-	$(call unit_test,mbist)
+	$(call unit_test,mbist,$(CHECK_PERIOD_PLUSARG))
 
 test-spine:
 	$(call unit_test,spine)
@@ -60,11 +60,42 @@ front-eco:
 	@echo "== sign-off configuration: trace_router_eco"
 	signoff validate signoff/trace_router_eco.toml
 
+# Source checks of the 1.2 GHz grade's levels
+.PHONY: front-tile-1200 front-top-1200
+SIGNOFF_FRONT_1200 ?= lock,design,bench
+
+front-tile-1200:
+	@echo "== sign-off front checks: trace_tile_1200"
+	signoff run signoff/trace_tile_1200.toml --only $(SIGNOFF_FRONT_1200) --out $(BUILD)/signoff/trace_tile_1200.front
+
+front-top-1200:
+	@echo "== sign-off front checks: trace_router_1200"
+	signoff run signoff/trace_router_1200.toml --only $(SIGNOFF_FRONT_1200) --out $(BUILD)/signoff/trace_router_1200.front
+
 # Everything that CI runs
-ci: test front-tile front-top front-eco tile-flow top-flow top-early
+# The unit tests come first. The source checks and the two flows then run
+# side by side, four at a time: the release's tile and top flows in one
+# make and the grade's tile flow in another, since each level has a build
+# folder of its own.
+.PHONY: ci-parallel ci-release-flow ci-grade-flow
+ci: test
+	@$(MAKE) --no-print-directory -j 4 -O ci-parallel
+
+ci-parallel: front-tile front-top front-eco front-tile-1200 front-top-1200 ci-release-flow ci-grade-flow
+
+ci-release-flow:
+	@$(MAKE) --no-print-directory tile-flow top-flow top-early
+
+ci-grade-flow:
+	@$(MAKE) --no-print-directory GRADE=1200 tile-flow
 
 test-smoke:
 	$(call unit_test,trace_router_smoke)
+
+# Bench runs at ENGINES = 1, 3 and 4, at CHECK_PERIOD_NS when it is given
+.PHONY: test-engines
+test-engines:
+	BUILD=$(BUILD)/engines PERIOD_NS=$(CHECK_PERIOD_NS) sh tests/engines/run.sh
 
 # Command rules at every engine count
 test-rules:
