@@ -77,3 +77,27 @@ trace_tile,setup_slack_ns,0.046787
 trace_tile,synth_cells,8240
 trace_tile,timed_endpoints,15657
 trace_tile,wire_length_um,52329.4
+trace_tile_1200,bench_cycles,17872
+trace_tile_1200,bench_engines,2
+trace_tile_1200,bench_peak_end_ns,7530
+trace_tile_1200,bench_peak_start_ns,360
+trace_tile_1200,bench_route_cycles,8588
+trace_tile_1200,bench_swap_cycles,8596
+trace_tile_1200,bench_table_cycles,14336
+trace_tile_1200,bench_table_steps,14336
+trace_tile_1200,bench_tile_peak_end_ns,2317
+trace_tile_1200,bench_tile_peak_start_ns,586
+trace_tile_1200,bench_trace_latency_cycles,6
+trace_tile_1200,bench_trace_latency_spread,0
+trace_tile_1200,cell_area_um2,1961.83
+trace_tile_1200,core_area_um2,3905.91
+trace_tile_1200,die_area_um2,4225.5
+trace_tile_1200,excepted_endpoints,0
+trace_tile_1200,exceptions,3
+trace_tile_1200,hold_slack_ns,0.013411
+trace_tile_1200,period_ns,0.833
+trace_tile_1200,power_mw,6.22744
+trace_tile_1200,setup_slack_ns,0.018133
+trace_tile_1200,synth_cells,8124
+trace_tile_1200,timed_endpoints,15657
+trace_tile_1200,wire_length_um,52380
