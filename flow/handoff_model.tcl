@@ -17,10 +17,11 @@ set corner $::env(TOP_CORNER)
 
 # Read the functional constraints without the port drivers
 # The model would count the clock port's driving cell into every arc, so a
-# run-time copy of the constraints leaves set_driving_cell out.
+# run-time copy of the constraints leaves set_driving_cell out. The layout's
+# settings name the file, which a grade's own settings replace.
 set ::SIGNOFF_MODE func
 set ::clock_tree_built 1
-set source [open constraints/trace_router.sdc]
+set source [open $sdc_file]
 set lines [lsearch -all -inline -not -regexp [split [read $source] "\n"] {^\s*set_driving_cell}]
 close $source
 set model_sdc [file rootname $out_file].sdc
