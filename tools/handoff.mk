@@ -1,18 +1,25 @@
 # Hand-off views of both levels
 
 BUILD ?= build
-HANDOFF ?= $(BUILD)/handoff
 HANDOFF_JOBS ?= 4
+
+# Speed grade
+# GRADE=1200 takes the views of the 1.2 GHz grade's layouts, with its own
+# constraints and sign-off reports, into a folder of their own. The cells
+# keep the module names trace_tile and trace_router.
+GRADE ?=
+GRADE_SUFFIX = $(if $(GRADE),_$(GRADE))
+HANDOFF ?= $(BUILD)/handoff$(GRADE_SUFFIX)
 
 # Top layout and its sign-off report
 # An ECO names its own folder and database here, for example
 # TOP_LAYOUT=$(BUILD)/trace_router_eco TOP_LAYOUT_DB=$(BUILD)/trace_router_eco/eco.odb.
 # Sign-off's run folder takes the layout folder's name.
-TOP_LAYOUT ?= $(BUILD)/trace_router
+TOP_LAYOUT ?= $(BUILD)/trace_router$(GRADE_SUFFIX)
 TOP_LAYOUT_DB ?= $(TOP_LAYOUT)/7_final.odb
 TOP_SIGNOFF_REPORT ?= $(BUILD)/signoff/$(notdir $(TOP_LAYOUT))/report.json
-HANDOFF_SETTINGS = BUILD=$(BUILD) HANDOFF=$(HANDOFF) TOP_LAYOUT=$(TOP_LAYOUT) TOP_LAYOUT_DB=$(TOP_LAYOUT_DB) \
-  TOP_SIGNOFF_REPORT=$(TOP_SIGNOFF_REPORT)
+HANDOFF_SETTINGS = $(if $(GRADE),GRADE=$(GRADE) )BUILD=$(BUILD) HANDOFF=$(HANDOFF) TOP_LAYOUT=$(TOP_LAYOUT) \
+  TOP_LAYOUT_DB=$(TOP_LAYOUT_DB) TOP_SIGNOFF_REPORT=$(TOP_SIGNOFF_REPORT)
 
 ifeq ($(HANDOFF_ALONE),)
 
@@ -50,22 +57,33 @@ HANDOFF_PNR_RUN = $(PNR) -threads 1 -exit
 HANDOFF_TIMER_RUN = $(TIMER) -no_splash -threads 1 -exit
 
 # Routed tile and its own views
-TILE_LAYOUT = $(BUILD)/trace_tile
+TILE_LAYOUT = $(BUILD)/trace_tile$(GRADE_SUFFIX)
 TILE_LAYOUT_VIEWS = $(TILE_LAYOUT)/views
+TILE_SIGNOFF_REPORT ?= $(BUILD)/signoff/$(notdir $(TILE_LAYOUT))/report.json
 TILE_HANDOFF = $(HANDOFF)/trace_tile
 TOP_HANDOFF = $(HANDOFF)/trace_router
-SIGNOFF_REPORT_trace_tile = $(BUILD)/signoff/trace_tile/report.json
+SIGNOFF_REPORT_trace_tile = $(TILE_SIGNOFF_REPORT)
 SIGNOFF_REPORT_trace_router = $(TOP_SIGNOFF_REPORT)
 
+# Project constraints of a level: $(call level_sdc,LEVEL)
+level_sdc = constraints/$(1)$(GRADE_SUFFIX).sdc
+
+# Give the top's model session the grade, so that the layout's settings
+# load the grade's own file with its constraints and cell flavors
+TOP_GRADE_SETTING = $(if $(GRADE),TOP_GRADE=$(GRADE) )
+TOP_GRADE_SETTINGS_FILE = $(if $(GRADE),flow/trace_router$(GRADE_SUFFIX).cfg)
+
 # Kit files
-KIT_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-  $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+# The cell LEFs drop the VT from the flavor's name (RVT in R, SLVT in SL).
+CELL_FLAVORS = RVT LVT
+KIT_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavor,$(CELL_FLAVORS),$(ASAP7)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(flavor))_1x_220121a.lef)
 SRAM_LEFS = $(ASAP7)/lef/fakeram7_256x256.lef $(ASAP7)/lef/fakeram7_256x32.lef
 SRAM_LIBS = $(NLDM)/fakeram7_256x256.lib $(NLDM)/fakeram7_256x32.lib
 CELL_GROUPS = AO:211120 INVBUF:220122 OA:211120 SIMPLE:211120
 
 # Liberty of the cells at one corner: $(call cell_libs,CORNER)
-cell_libs = $(foreach vt,RVT LVT,$(NLDM)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+cell_libs = $(foreach vt,$(CELL_FLAVORS),$(NLDM)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
   $(foreach group,$(CELL_GROUPS),$(NLDM)/asap7sc7p5t_$(word 1,$(subst :, ,$(group)))_$(vt)_$(1)_nldm_$(word 2,$(subst :, ,$(group))).lib.gz))
 
 # Liberty of a level's cells and macros at one corner: $(call level_libs,LEVEL,CORNER)
@@ -128,20 +146,21 @@ $(TOP_HANDOFF)/trace_router.lef: $(TOP_LAYOUT_DB) $(TOP_SOURCE) flow/handoff_abs
 
 # Top timing model at each corner, each in a session of its own
 $(TOP_HANDOFF)/trace_router_%.lib: $(TOP_LAYOUT_DB) $(TOP_SOURCE) $(TOP_HANDOFF)/trace_router_%.spef $(TILE_HANDOFF)/trace_tile.lef \
-  $(TILE_HANDOFF)/trace_tile_%.lib flow/handoff_model.tcl flow/top_libraries.tcl constraints/trace_router.sdc
+  $(TILE_HANDOFF)/trace_tile_%.lib flow/handoff_model.tcl flow/top_libraries.tcl $(TOP_GRADE_SETTINGS_FILE) \
+  $(call level_sdc,trace_router)
 	@echo "== handoff timing model: trace_router $*"
-	$(call handoff_step,model_trace_router_$*,TOP_RESULTS=$(TOP_LAYOUT) TOP_TILE_VIEW_DIR=$(TILE_HANDOFF) TOP_THREADS=1 \
+	$(call handoff_step,model_trace_router_$*,$(TOP_GRADE_SETTING)TOP_RESULTS=$(TOP_LAYOUT) TOP_TILE_VIEW_DIR=$(TILE_HANDOFF) TOP_THREADS=1 \
 	  TOP_CORNER=$* HANDOFF_DB=$(TOP_LAYOUT_DB) HANDOFF_SPEF=$(TOP_HANDOFF)/trace_router_$*.spef HANDOFF_LIB=$@ $(HANDOFF_PNR_RUN) flow/handoff_model.tcl,^handoff model)
 
 # Standalone constraints of one mode and corner, from the project file as
 # it stands
 # $(1) level, $(2) mode, $(3) corner
 define handoff_sdc
-$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: constraints/$(1).sdc scripts/handoff_sdc.tcl $(HANDOFF)/$(1)/$(1).v \
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: $(call level_sdc,$(1)) scripts/handoff_sdc.tcl $(HANDOFF)/$(1)/$(1).v \
   $(HANDOFF)/$(1)/$(1)_$(3).spef $(call level_libs,$(1),$(3))
 	@echo "== handoff constraints: $(1) $(2) $(3)"
 	$$(call handoff_step,sdc_$(1)_$(2)_$(3),HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) \
-	  HANDOFF_SDC=constraints/$(1).sdc HANDOFF_OUT=$$@ HANDOFF_LIBS="$(call level_libs,$(1),$(3))" \
+	  HANDOFF_SDC=$(call level_sdc,$(1)) HANDOFF_OUT=$$@ HANDOFF_LIBS="$(call level_libs,$(1),$(3))" \
 	  HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1).v HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef \
 	  $(HANDOFF_TIMER_RUN) scripts/handoff_sdc.tcl,written to)
 
@@ -362,7 +381,7 @@ handoff-fault-supply: $(TOP_HANDOFF)/trace_router_pg.v $(TILE_HANDOFF)/trace_til
 
 .PHONY: handoff-model-fault handoff-check-model-fault handoff-check-supply-fault
 handoff-model-fault:
-	@TOP_RESULTS=$(TOP_LAYOUT) TOP_TILE_VIEW_DIR=$(TILE_HANDOFF) TOP_THREADS=1 TOP_CORNER="SS FF" HANDOFF_DB=$(TOP_LAYOUT_DB) \
+	@$(TOP_GRADE_SETTING)TOP_RESULTS=$(TOP_LAYOUT) TOP_TILE_VIEW_DIR=$(TILE_HANDOFF) TOP_THREADS=1 TOP_CORNER="SS FF" HANDOFF_DB=$(TOP_LAYOUT_DB) \
 	  HANDOFF_SPEF=$(TOP_HANDOFF)/trace_router_FF.spef HANDOFF_LIB=$(HANDOFF_TEST)/two_corners.lib \
 	  $(HANDOFF_PNR_RUN) flow/handoff_model.tcl
 
