@@ -2,7 +2,7 @@
 
 include tools/gate_sim.mk
 
-CHECKS_BUILD ?= $(BUILD)/checks
+CHECKS_BUILD ?= $(BUILD)/checks$(GRADE_SUFFIX)
 KIT_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog
 KIT_CELL_MODELS = $(wildcard $(KIT_VERILOG)/stdcell/asap7sc7p5t_*.v) $(KIT_VERILOG)/stdcell/empty.v
 LVT_CELL_MODELS = $(addprefix $(CHECKS_BUILD)/models/lvt_,$(notdir $(KIT_CELL_MODELS)))
@@ -13,13 +13,13 @@ BENCH_SRAM_MODELS = tb/models/fakeram7_256x256.v tb/models/fakeram7_256x32.v
 KIT_SRAM_MODELS = $(KIT_VERILOG)/fakeram7_256x256.v $(KIT_VERILOG)/fakeram7_256x32.v
 KIT_SEQ_MODELS = $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-TILE_FINAL_NETLIST = $(BUILD)/trace_tile/12_final.v
-TILE_FINAL_DEF = $(BUILD)/trace_tile/12_final.def
-TILE_FINAL_GDS = $(BUILD)/trace_tile/final.gds
-TOP_PLACED_NETLIST = $(BUILD)/trace_router/3_3_detailed_place.v
-TOP_FINAL_NETLIST ?= $(BUILD)/trace_router/final.v
-TOP_PLACED_DEF = $(BUILD)/trace_router/3_3_detailed_place.def
-TOP_FINAL_DEF ?= $(BUILD)/trace_router/final.def
+TILE_FINAL_NETLIST = $(BUILD)/$(TILE_LEVEL)/12_final.v
+TILE_FINAL_DEF = $(BUILD)/$(TILE_LEVEL)/12_final.def
+TILE_FINAL_GDS = $(BUILD)/$(TILE_LEVEL)/final.gds
+TOP_PLACED_NETLIST = $(BUILD)/$(TOP_LEVEL)/3_3_detailed_place.v
+TOP_FINAL_NETLIST ?= $(BUILD)/$(TOP_LEVEL)/final.v
+TOP_PLACED_DEF = $(BUILD)/$(TOP_LEVEL)/3_3_detailed_place.def
+TOP_FINAL_DEF ?= $(BUILD)/$(TOP_LEVEL)/final.def
 TARGETS_TILE_LEF ?= $(TOP_TILE_LEF)
 LATENCY_BLOCK_SIZE ?= --lanes-per-block 64 --inputs-per-block 256
 

@@ -1,13 +1,13 @@
 # Flat timing across the hierarchy
 
-FLAT_BUILD ?= $(BUILD)/flat
-FLAT_TOP_SIGNOFF ?= $(BUILD)/signoff/trace_router
-FLAT_TILE_SIGNOFF ?= $(BUILD)/signoff/trace_tile
+FLAT_BUILD ?= $(BUILD)/flat$(GRADE_SUFFIX)
+FLAT_TOP_SIGNOFF ?= $(BUILD)/signoff/$(TOP_LEVEL)
+FLAT_TILE_SIGNOFF ?= $(BUILD)/signoff/$(TILE_LEVEL)
 FLAT_TOP_NETLIST ?= $(FLAT_TOP_SIGNOFF)/layout/final.v
 FLAT_TILE_NETLIST ?= $(FLAT_TILE_SIGNOFF)/layout/final.v
 FLAT_TOP_PARASITICS ?= $(FLAT_TOP_SIGNOFF)/parasitics
 FLAT_TILE_PARASITICS ?= $(FLAT_TILE_SIGNOFF)/parasitics
-FLAT_SDC ?= constraints/trace_router.sdc
+FLAT_SDC ?= constraints/$(TOP_LEVEL).sdc
 FLAT_MODES ?= func shift mbist
 FLAT_CORNERS ?= SS TT FF
 FLAT_THREADS ?= 4

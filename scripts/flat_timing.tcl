@@ -42,7 +42,7 @@ set run "$mode $corner"
 # Collect the kit's cells and the SRAMs at one corner
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set libs {}
-foreach vt {RVT LVT} {
+foreach vt {RVT LVT SLVT} {
   lappend libs $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
     lappend libs $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib.gz

@@ -1,14 +1,14 @@
 # Worst endpoints of the signed-off layouts
 
-WORST_BUILD ?= $(BUILD)/worst
+WORST_BUILD ?= $(BUILD)/worst$(GRADE_SUFFIX)
 WORST_SIGNOFF ?= $(BUILD)/signoff
-WORST_TILE_VIEWS ?= $(BUILD)/trace_tile/views
+WORST_TILE_VIEWS ?= $(BUILD)/$(TILE_LEVEL)/views
 WORST_LEVELS ?= trace_tile trace_router
 WORST_CORNERS ?= SS FF TT
 WORST_MODE ?= func
 
 # Sign-off run of the top: the release's, or its ECO's
-WORST_TOP_RUN ?= trace_router
+WORST_TOP_RUN ?= $(TOP_LEVEL)
 
 .PHONY: worst-endpoints
 
@@ -23,11 +23,11 @@ worst-endpoints:
 	  log=$(WORST_BUILD)/logs/$$name.log; \
 	  echo "== worst endpoints: $$level $(WORST_MODE) $$corner"; \
 	  start=$$(date +%s); \
-	  run=$$level; [ $$level = trace_router ] && run=$(WORST_TOP_RUN); \
+	  run=$$level$(GRADE_SUFFIX); [ $$level = trace_router ] && run=$(WORST_TOP_RUN); \
 	  WORST_LEVEL=$$level WORST_CORNER=$$corner SIGNOFF_MODE=$(WORST_MODE) \
 	    WORST_NETLIST=$(WORST_SIGNOFF)/$$run/layout/final.v \
 	    WORST_SPEF=$(WORST_SIGNOFF)/$$run/parasitics/$$corner.spef \
-	    WORST_SDC=constraints/$$level.sdc WORST_TILE_VIEWS=$(WORST_TILE_VIEWS) \
+	    WORST_SDC=constraints/$$level$(GRADE_SUFFIX).sdc WORST_TILE_VIEWS=$(WORST_TILE_VIEWS) \
 	    WORST_REPORT=$(WORST_BUILD)/$$name.txt \
 	    $(TIMER_RUN) scripts/worst_endpoints.tcl > $$log 2>&1; \
 	  status=$$?; \
