@@ -146,3 +146,28 @@ signoff: layouts
 	$(MAKE) --no-print-directory -k own-checks ir-maps worst-endpoints handoff $(SIGNOFF_ECO_VARIABLES) FLAT_JOBS=2 \
 	  || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+
+# The 1.2 GHz grade: both levels from the sources to GDS, the whole
+# sign-off of the grade's tile and top, and the project's own checks, the
+# benches that fix a period, the drop maps, the worst endpoints and the
+# hand-off views, all at the grade's period. make signoff stays release
+# 1.1's.
+.PHONY: signoff-1200 layouts-1200
+GRADE_1200 = GRADE=1200 CHECK_PERIOD_NS=0.833
+
+layouts-1200:
+	@$(MAKE) --no-print-directory $(GRADE_1200) tile-layout
+	@$(MAKE) --no-print-directory $(GRADE_1200) top-layout
+
+signoff-1200: layouts-1200
+	@mkdir -p $(BUILD)/signoff
+	@failed=""; \
+	for level in trace_tile_1200 trace_router_1200; do \
+	  echo "== sign-off: $$level"; \
+	  signoff run signoff/$$level.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$$level \
+	    > $(BUILD)/signoff/$$level.log 2>&1 || failed="$$failed $$level"; \
+	  grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF' $(BUILD)/signoff/$$level.log; \
+	done; \
+	$(MAKE) --no-print-directory -k $(GRADE_1200) own-checks test-bist test-engines ir-maps worst-endpoints handoff \
+	  FLAT_JOBS=2 || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff-1200: failed:$$failed"; exit 1; fi
