@@ -168,6 +168,7 @@ signoff-1200: layouts-1200
 	    > $(BUILD)/signoff/$$level.log 2>&1 || failed="$$failed $$level"; \
 	  grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF' $(BUILD)/signoff/$$level.log; \
 	done; \
-	$(MAKE) --no-print-directory -k $(GRADE_1200) own-checks test-bist test-engines ir-maps worst-endpoints handoff \
+	$(MAKE) --no-print-directory -k $(GRADE_1200) own-checks test-bist test-engines crossing-cycles crossing-cycles-test \
+	  ir-maps worst-endpoints handoff \
 	  FLAT_JOBS=2 || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff-1200: failed:$$failed"; exit 1; fi

@@ -226,3 +226,29 @@ targets-test: $(TILE_FINAL_DEF) $(TILE_FINAL_GDS) $(TOP_PLACED_DEF)
 checks: scan-shift-tile scan-shift-top bist-gate reset-x reset-x-gate targets
 
 checks-test: scan-shift-test bist-gate-test reset-x-test reset-x-gate-test targets-test
+
+# TCK cycles of the done transfer in which the bench's crossings run puts
+# its core and TAP resets, from a monitor beside the bench, at the period
+# of CHECK_PERIOD_NS: each kind must land in each of the first three cycles
+.PHONY: crossing-cycles crossing-cycles-test
+CROSSING_RUN = +test=crossings +seed=8 +tck_phase_ps=13700
+crossing_sim = $(SIM_RUN) -f tests/trace_router/files.f tests/crossings/crossing_monitor.sv \
+  --top trace_router_tb --top crossing_monitor $(CROSSING_RUN) $(1)
+
+crossing-cycles:
+	@echo "== done-crossing resets by TCK cycle, crossings run"
+	@mkdir -p $(CHECKS_BUILD)/crossing_cycles
+	@$(call crossing_sim,$(CHECK_PERIOD_PLUSARG)) > $(CHECKS_BUILD)/crossing_cycles/run.log 2>&1 \
+	  || { grep 'crossing monitor\|ERROR' $(CHECKS_BUILD)/crossing_cycles/run.log; exit 1; }
+	@grep 'crossing monitor' $(CHECKS_BUILD)/crossing_cycles/run.log
+
+# The check must fail at a period of 0.6 ns, where the resets at 42 and 85
+# cycles both fall in the second TCK cycle
+crossing-cycles-test:
+	@echo "== done-crossing resets at 0.6 ns, where the third cycle is missed"
+	@mkdir -p $(CHECKS_BUILD)/crossing_cycles_fault
+	@if $(call crossing_sim,+period_ns=0.6) > $(CHECKS_BUILD)/crossing_cycles_fault/run.log 2>&1; then \
+	  echo "crossing cycles: passed a period that misses the third TCK cycle"; exit 1; fi
+	@grep -q 'no core reset in TCK cycle 3' $(CHECKS_BUILD)/crossing_cycles_fault/run.log \
+	  || { tail -20 $(CHECKS_BUILD)/crossing_cycles_fault/run.log; exit 1; }
+	@echo "crossing cycles: the missed third cycle fails the check"
