@@ -12,7 +12,7 @@ stage_note "antenna: $antenna_count violations"
 # Fill every gap in the rows
 # Plain fillers only, since decap cells placed after routing can break
 # spacing to the wires above them.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement $fill_cells
 check_placement -verbose
 
 # Join the fillers and every other cell to the supplies

@@ -24,6 +24,13 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
+# Let hold take setup slack where a grade's settings ask for it, and win
+# setup back by sizing and threshold voltage
+if {[info exists hold_takes_setup]} {
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+  repair_timing -setup -setup_margin $setup_margin
+}
+
 # Trim the hold padding on the tightest paths
 # The packet ports are the tightest setup paths of the design, and hold
 # repair padded pkt_in_tdata[29] by 73 ps where it was 31 ps short.

@@ -40,6 +40,9 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* DHL* DLL* DFFASRHQN*
 set setup_margin 10
 set hold_margin 5
 
+# Fill
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
 # Speed grade
 # A grade's own settings file overrides the release's settings above.
 if {[info exists ::env(TOP_GRADE)] && $::env(TOP_GRADE) ne ""} {
