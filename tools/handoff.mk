@@ -75,7 +75,7 @@ TOP_GRADE_SETTINGS_FILE = $(if $(GRADE),flow/trace_router$(GRADE_SUFFIX).cfg)
 
 # Kit files
 # The cell LEFs drop the VT from the flavor's name (RVT in R, SLVT in SL).
-CELL_FLAVORS = RVT LVT
+CELL_FLAVORS = RVT LVT $(if $(GRADE),SLVT)
 KIT_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavor,$(CELL_FLAVORS),$(ASAP7)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(flavor))_1x_220121a.lef)
 SRAM_LEFS = $(ASAP7)/lef/fakeram7_256x256.lef $(ASAP7)/lef/fakeram7_256x32.lef
