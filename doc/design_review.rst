@@ -245,3 +245,94 @@ Changes at closure
        clock, so setup and hold to every scan-enable pin are timed at SS and
        FF.
      - Shift mode of the whole sign-off of both levels (closure run record)
+
+Review of the 1.2 GHz speed grade
+---------------------------------
+
+The speed grade's plan was reviewed once, before its design work, by a
+reviewer who had the requirements, the implementation plan, the grade's plan
+and the release's documents and run records.
+The grade's plan was changed for every finding, and the speed grade
+specification holds the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - A 30 ps setup goal on top of the 30 ps uncertainty leaves a 773 ps
+       cycle. As built in the release, the packet inputs then miss by 108 ps,
+       the tile's reset path (405 ps in a 323 ps share) by 82 ps, and the
+       tile's scan inputs, which keep about 20 ps at 803 ps, fall under the
+       goal.
+     - high
+     - The grade is signed off at sign-off's own margins (30 ps uncertainty,
+       5% OCV) with no setup goal above them. Every budget counts against
+       803 ps, and the shortfalls that remain are stated (packet inputs up to
+       78 ps, tile reset path 52 ps). The hold goals of 10 ps at FF and TT
+       stay.
+     - Sign-off's slack and clocks checks of ``trace_router_1200`` and
+       ``trace_tile_1200`` at SS in every mode; the grade's first placed
+       runs in run record 016, with each listed path's slack
+   * - G2
+     - At 0.833 ns the packet inputs fail as built. ``pkt_in_tlast`` (70.7 ps
+       of setup, 7.7 ps of hold at FF in release 1.0) and ``pkt_in_tdata``
+       (93.8 ps, 3.9 ps) come out 39 and 16 ps short, and release 1.1's delay
+       cells (16 ps at FF, 33 ps at SS) would make them about 72 and 49 ps
+       short. The least logic before the port registers alone leaves hold
+       under the goal, because the early budget is 0 ps.
+     - high
+     - Every packet endpoint is listed, and each packet input gets a window
+       at its first register, setup at SS within 283 ps and hold at FF at
+       least the register's hold time plus 8 ps of uncertainty and the 10 ps
+       goal. The port registers are placed at the west pins, their clock
+       arrives within 41.7 ps of the reference point, and the flow's own
+       repair adds the hold delay inside the setup window.
+     - Sign-off's slack and clocks checks of ``trace_router_1200`` at SS;
+       the ten worst endpoints of each group at SS, TT and FF
+       (``make worst-endpoints GRADE=1200``), with every packet port listed
+       in the grade's closure record 017; each path's slack in run record 016
+   * - G3
+     - The SRAM's part of the table step does not shrink with the clock. It
+       takes 240 ps clock to output (218 ps in its typical-only view plus the
+       10% derate) and 50 ps of setup, and its 50 ps hold applies at FF too.
+       The 645 ps chain that left 300 ps for hold buffers on the SRAM address
+       pins leaves 158 to 188 ps at 0.833 ns, while LVT and SLVT launch flops
+       need more hold delay there, which costs about twice as much at SS.
+     - medium
+     - The grade's budget counts 240 ps and 50 ps, carries the 645 ps chain
+       over, and bounds the delay of the hold buffers on the SRAM address
+       pins at SS.
+     - The table-step paths at SS and the SRAM address pins' hold at FF in
+       run record 016
+   * - G4
+     - The bench asserts the done-crossing resets 0, 42 and 85 core cycles
+       after the done edge, which at 0.943 ns fall in the first three TCK
+       cycles of the transfer. At 0.833 ns they fall at 0, 35.0 and 70.8 ns,
+       so with some TCK phases the third TCK cycle is never hit. The
+       project's own benches (gate-level BIST, reset check, BIST unit test,
+       engine-count runs) fix 0.943 ns.
+     - medium
+     - The grade's crossing runs use TCK phases (``+tck_phase_ps``) that put
+       the resets in each TCK cycle of the done transfer, and the own benches
+       take the grade's period. The locked bench is unchanged.
+     - The grade's crossing runs in ``designs/trace_router_1200.json`` and
+       ``designs/trace_tile_1200.json``, with phases from the bench's notes;
+       the own benches run at 0.833 ns
+   * - G5
+     - The routed tile stands at 50.6% in a band of 49% to 51% with a fixed
+       outline, so about 15.5 um\ :sup:`2` (some 200 small buffers) is all
+       that the grade's sizing and hold repair can add, and nothing said what
+       happens once it is used up.
+     - medium
+     - Threshold-voltage swaps, which cost no area, come first. The 10 ps hold
+       goal needs less hold delay than the release's 12.6 ps at FF. The added
+       area is tracked at placement, and a routed tile outside the band is
+       listed as a miss with the outline kept.
+     - ``make targets GRADE=1200`` (utilization on the routed grade tile);
+       the placed area in each grade run record
