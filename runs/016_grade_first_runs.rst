@@ -123,12 +123,19 @@ Three closure attempts were made on the packet inputs:
    * - 3
      - as 2, and hold repair at global route allowed to take setup slack,
        with setup repaired again after it
-     - FIGURE-A3-SETUP
-     - FIGURE-A3-HOLD
-     - FIGURE-A3-TT
+     - -34.9 ps (``pkt_in_tdata[28]`` to ``u_rx.entry_data[28]``)
+     - 6.6 ps (``pkt_in_tdata[15]`` to ``u_rx.entry_data[79]``)
+     - 12.9 ps
 
 Attempt 2's first route stopped in its fill step, which had no SLVT
 fillers. It was not timed by sign-off.
+
+Attempt 3 meets hold at every corner and mode (6.6 ps at FF, 12.9 ps at TT,
+20.6 ps at SS) and is the grade's database from here on. The 10 ps hold
+goal at FF is missed by 3.4 ps, and setup at SS by 34.9 ps, on
+``pkt_in_tdata``. Attempt 1 is closer on setup, but misses hold at every
+corner, which no clock period would mend. SLVT cells make up 10.5% of the
+top's logic cells (``make targets GRADE=1200``).
 
 What is left
 ------------
