@@ -137,6 +137,14 @@ goal at FF is missed by 3.4 ps, and setup at SS by 34.9 ps, on
 corner, which no clock period would mend. SLVT cells make up 10.5% of the
 top's logic cells (``make targets GRADE=1200``).
 
+A fourth run went at the clock cause. It put a trunk repeater every 50 um
+instead of every 100 um, to cut the wire part of the packet registers'
+long branch. The trunk grew from 12 to 23 buffers and the head's mean
+register arrival from 636 to 743 ps at SS (*layout*, at the tree stage),
+so the derates had more latency to act on. At global route it read setup
+-80.3 ps at SS and hold 0.3 ps at FF (*layout*), both worse than attempt
+3, and it was stopped there and dropped.
+
 What is left
 ------------
 
