@@ -56,6 +56,9 @@ tile. Three buffers came out.
    * - Drop, VSS and VDD, fed at the M6 pins
      -
      - 0.749% and 0.689% (limit 0.8%)
+   * - Drop, VSS, worst feed pattern (``make tile-ir-feeds GRADE=1200``)
+     -
+     - 0.778% at tiles 0 and 4 (0.769%, 0.749% and 0.767% at the others)
 
 The whole run with ``--record`` gave ``SIGNOFF PASS trace_tile_1200: 27
 passed``, with no SLVT cell. Its ``[power]`` workload first named the run
@@ -91,9 +94,12 @@ The packet inputs have an early budget of 0 ps and a late one of 520 ps,
 both counted from the reference register's clock arrival, which sign-off
 takes late at the slow corner and early at the fast one with no credit for
 the shared trunk. On about 530 ps of latency at SS that is 53 ps, and
-26 ps at FF. On top of it the head's tree reaches the packet registers
-30 ps early at SS and 17 ps late at FF, so that the capture edge sits 84 ps
-ahead of the reference at SS and 47 ps behind it at FF. Setup at SS then
+26 ps at FF. On top of it the packet registers are clocked 27 to 30 ps ahead of the
+reference register at SS and 17 ps behind it at FF before the derates, so
+that the capture edge sits 80 to 84 ps ahead of the reference at SS and
+47 ps behind it at FF (the release's layout and attempt 1 below alike).
+Sign-off's clocks check, which compares the port registers with their own
+mean arrival, reads at most 11 ps between them and passes. Setup at SS then
 leaves about 173 ps for the path, and hold at FF wants about 73 ps of it,
 which RVT hold buffers, at 2.1 times their FF delay at SS, cannot give
 inside that window.
@@ -126,6 +132,15 @@ Three closure attempts were made on the packet inputs:
      - -34.9 ps (``pkt_in_tdata[28]`` to ``u_rx.entry_data[28]``)
      - 6.6 ps (``pkt_in_tdata[15]`` to ``u_rx.entry_data[79]``)
      - 12.9 ps
+
+Attempt 1 also went through a whole sign-off run in the working checkout,
+started by a dry run of ``make signoff-1200`` (``make -n`` still runs a
+recipe line that holds ``$(MAKE)``, and the sign-off loop shares that line).
+It failed only slack (2 setup endpoints at SS, 145 hold endpoints at FF),
+the hold goals, levels (the tile's GDS was rewritten without time stamps
+during the run) and record (no figures yet). Its drop was 1.261% on VSS and
+1.103% on VDD at 89.6 mW against the grade's 1.6%, and its clocks check
+passed.
 
 Attempt 2's first route stopped in its fill step, which had no SLVT
 fillers. It was not timed by sign-off.

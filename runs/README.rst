@@ -143,5 +143,14 @@ Area is the cell area with taps, and its share of the core.
      - 0, 0
      - top 7,034.3 um2 (126 cells added), 64.40%
 
+   * - 016 1.2 GHz grade, first runs and closure attempts
+     - grade tile GDS, whole sign-off (PASS); grade top GDS, slack only
+     - tile 18.1 ps; top -11.0 ps (attempt 1), -34.9 ps (attempt 3)
+     - 0 in the tile
+     - tile 13.4 ps; top -6.4 ps (attempt 1), 6.6 ps (attempt 3) at FF
+     - 0
+     - 0, 0 in the tile
+     - tile 1,961.8 um2, 50.2%
+
 ``signoff.csv`` holds the figures that sign-off's record check compares
 with later runs. Renew it with ``--record`` after a change that moves them.
