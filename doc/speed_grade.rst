@@ -52,6 +52,28 @@ What changes
 The top's tree must still bring the tile's reference point within 15 ps of
 the top's mean register arrival, because the tile budgets below count on it.
 
+The grade's own settings stand in ``flow/trace_tile_1200.cfg`` and
+``flow/trace_router_1200.cfg``, which the release's settings files read
+last, so that every other setting is the release's:
+
+=====  ========================================================================
+Level  Setting
+=====  ========================================================================
+tile   the grade's constraints
+tile   hold buffers trimmed at global route on paths within 30 ps of failing
+       setup, down to 12 ps of hold (the scan inputs)
+top    the grade's constraints
+top    hold repair margin 15 ps, against the release's 5 ps
+top    RVT, LVT and SLVT cells for repair, with SLVT fillers
+top    hold repair at global route may take setup slack, and setup is
+       repaired again after it
+=====  ========================================================================
+
+In the layout's own view of the constraints (no sign-off mode), the tile
+gives ``scan_en`` ten core periods and the top gives the scan hops into the
+tiles ten core periods, as the top already gives ``scan_en``. Sign-off's
+shift mode times both at 10 ns, and func and mbist drop the hops.
+
 Names
 -----
 
