@@ -138,9 +138,10 @@ started by a dry run of ``make signoff-1200`` (``make -n`` still runs a
 recipe line that holds ``$(MAKE)``, and the sign-off loop shares that line).
 It failed only slack (2 setup endpoints at SS, 145 hold endpoints at FF),
 the hold goals, levels (the tile's GDS was rewritten without time stamps
-during the run) and record (no figures yet). Its drop was 1.261% on VSS and
-1.103% on VDD at 89.6 mW against the grade's 1.6%, and its clocks check
-passed.
+during the run) and record (no figures yet). Its clocks check passed. Its
+power check found no run of the tile for the tiles' own power, which was
+being rewritten, and counted 89.6 mW without them, so its drop (1.261% on
+VSS) is not comparable with the grade's later runs.
 
 Attempt 2's first route stopped in its fill step, which had no SLVT
 fillers. It was not timed by sign-off.
