@@ -5,7 +5,7 @@ set level $::env(TARGETS_LEVEL)
 set out_def $::env(TARGETS_FAULT_DEF)
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L} {
+foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $platform/lef/fakeram7_256x256.lef
