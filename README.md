@@ -10,6 +10,8 @@ Benes network whose first 64 outputs are its lanes, under a top
 (`trace_router`) that holds the probe-set store, two route engines running
 the looping algorithm, the AXI4-Stream packet port, and memory BIST behind a
 JTAG port.
+Release 1.2 adds a 1.2 GHz speed grade of the same RTL, pins and floorplan,
+whose levels are `trace_tile_1200` and `trace_router_1200`.
 
 ![Routed top: eight tiles in two rows about the spine, SRAMs in the head](doc/images/trace_router.png)
 
@@ -21,6 +23,50 @@ record of each run that decided something.
 
 ## Status
 
+### Release 1.2, the 1.2 GHz grade
+
+Release 1.2 is the router built again for a `clk_core` of 0.833 ns, with
+the same RTL, ports, pin positions, outlines, bump grid, SRAM sites and
+cycle-for-cycle behaviour (the [speed grade specification](doc/speed_grade.rst)).
+It is commit `fbf9c33`, and it is **not signed off**. Later commits change
+only documents, run records and two fault-test scripts that now read the
+SLVT cell views. The grade's
+tile passes its whole sign-off. The grade's top misses setup at SS by
+34.9 ps and the grade's hold goal of 10 ps at FF by 3.4 ps, both on the
+packet inputs, after three closure attempts (record 016), and both misses
+stand in [signoff/pending](signoff/pending). The release goes on from that
+best routed top, which meets hold at every corner and mode.
+
+| Level | Sign-off | Run |
+|---|---|---|
+| `trace_tile_1200` | SIGNOFF PASS (27 checks passed, 7 not applicable) | whole run with `--record` in the working checkout and in the clean-clone `make signoff-1200`, records 016 and 017 |
+| `trace_router_1200` | SIGNOFF OPEN (27 checks passed; open: slack, goals) | clean-clone `make signoff-1200` with `--record`, record 017 |
+
+Targets of the grade against measured results, from the clean-clone
+`make signoff-1200` of `fbf9c33` (record 017) unless the row names
+another run:
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Processor output to trace lane | at most 13 cycles, equal on every lane | 6 cycles, spread 0; every lane 6 registers deep in the netlists | bench `workload` at 0.833 ns; `make targets GRADE=1200` |
+| Route-engine table step | one a cycle | 14,336 cycles for 14,336 steps | bench `workload` |
+| Full swap, cycles times engines | at most 22,000 | 8,596 x 2 = 17,192 | bench `workload` |
+| Swap at 1, 3, 4 engines | 21,000/`ENGINES` | 17,168, 6,455, 4,317 | `make test-engines CHECK_PERIOD_NS=0.833` |
+| Static drop, tile | 0.8% at peak workload power | 0.749% (VSS) at 6.23 mW; at the four feed patterns at most 0.778% (VSS) | tile sign-off; `make tile-ir-feeds GRADE=1200`, record 016 |
+| Static drop, top | 1.6% at peak workload power | 1.279% (VSS), 1.221% (VDD) at 140.6 mW with the tiles at 6.23 mW | top sign-off |
+| Tile utilization, routed | 50% (band 49% to 51%) | 50.6% | `make targets GRADE=1200` |
+| Channels between tiles | at most 10 um | 5.778 um | `make targets GRADE=1200` |
+| SLVT share | at most 35% at each level | tile 0%, top 10.5% | `make targets GRADE=1200` |
+| Setup and hold, tile, every mode and corner | not negative; hold goal 10 ps at FF and TT | setup 18.1 ps (SS), hold 13.4 ps (FF) | tile sign-off |
+| Setup, top, every mode | not negative | **-34.9 ps at SS in func and mbist** (208 packet-input endpoints), open; shift 327.3 ps | top sign-off |
+| Hold, top, every mode | not negative; goal 10 ps at FF and TT | 6.6 ps (FF), 12.9 ps (TT), 20.6 ps (SS): **the FF goal is open** | top sign-off |
+| Setup and hold, flat across the hierarchy | not negative | **setup -35.0 ps at SS in func and mbist**, hold 7.1 ps (FF), 13.0 ps (TT), every mode | `make flat-timing GRADE=1200` |
+| Keep-outs | no cells, no metal below M8 | clear at both levels | `make targets GRADE=1200` |
+| Done-crossing resets | each kind in each of the first three TCK cycles | core and TAP resets in cycles 1, 2 and 3 | `make crossing-cycles GRADE=1200 CHECK_PERIOD_NS=0.833` |
+| Cells | tile 26,000, top 15,000 (estimates) | tile 8,124, top 30,872 (synthesized) | sign-off size check |
+
+### Release 1.1
+
 Release 1.1 is commit `327644d`: release 1.0's database with a hold ECO on
 the routed top, which puts a delay cell ahead of each of the 126
 input-port loads that had less than 14 ps of hold at FF (record 015). The
@@ -29,9 +75,12 @@ RTL, constraints and layout scripts of 1.0 are unchanged. Release 1.1 is signed 
 both levels of 1.0 byte for byte, applied the ECO, passed the release
 sign-off of the tile and of the ECO top and every own check, and wrote the
 ECO's hand-off views in 169 minutes (record 015). Commits after `327644d`
-change only the README, the run records, the integration notes, the
-renewed ECO record figures, the top's drop map and the feed files' source
-line, all from that run and the working checkout's runs.
+add the 1.2 GHz grade. They leave 1.1's RTL, constraints and settings as
+they were, and a clean clone of `fbf9c33` beside the lock rebuilt
+1.1's DEF and netlists byte for byte (`make layouts`, `make top-eco`,
+record 017). Each GDS of 1.1 carries its write time, so only its DEF and
+netlists rebuild byte for byte. The grade's GDS is written without time
+stamps, and its tile's GDS rebuilt byte for byte in that clone.
 
 | Level | Sign-off | Run |
 |---|---|---|
@@ -88,8 +137,9 @@ SDC sets no `set_max_transition -clock_path`, so the project's own
 clock-path slew check does not apply; sign-off's clocks check holds the
 clock pins to 60 ps at TT.
 
-Nothing stands in [signoff/pending](signoff/pending). These weaknesses
-are known and left as they are:
+Release 1.1 has nothing open: the rows in
+[signoff/pending](signoff/pending) are the grade's. These weaknesses of
+release 1.1 are known and left as they are:
 
 * The top's hold at FF is 10.8 ps, 0.8 ps above the ECO's goal, set by
   scan hops between registers in the packet receiver and the engines,
@@ -138,7 +188,10 @@ that the bench measures), the tile's flow through
 placement with its timing report, floorplan and scan checks, the
 equivalence proof of its placed netlist and its early sign-off, the
 top's flow through placement with its scan chain check and early sign-off,
-and a reading of the ECO's sign-off configuration.
+and a reading of the ECO's sign-off configuration. For the 1.2 GHz grade it
+adds sign-off's lock, design and bench checks of both grade levels and the
+grade tile's flow through placement with the same checks and its early
+sign-off. The source checks and the flows run four at a time.
 
 Other targets: `make tile-layout` takes the tile to GDS and its views,
 `make top-layout` the top, `make top-eco` applies the hold ECO to the
@@ -162,7 +215,20 @@ checks fail on planted faults. `make signoff` judges the release bars
 (`signoff run --release`, nothing open); `make signoff SIGNOFF_RELEASE=`
 accepts the misses that signoff/pending lists.
 `signoff run signoff/NAME.toml` runs the whole sign-off of one level
-(`trace_tile`, `trace_router_eco` or release 1.0's `trace_router`).
+(`trace_tile`, `trace_router_eco`, release 1.0's `trace_router`, or the
+grade's `trace_tile_1200` and `trace_router_1200`).
 Build output goes to `build/`.
+
+Add `GRADE=1200` to any layout, check or view target to build the
+1.2 GHz grade into its own folders (`build/trace_tile_1200`,
+`build/trace_router_1200`, `build/handoff_1200`), with
+`CHECK_PERIOD_NS=0.833` for the checks that fix a period.
+`make signoff-1200` builds the grade from the sources to GDS, runs the
+whole sign-off of both grade levels with `--release` (set
+`SIGNOFF_RELEASE=` to accept the listed misses, or `--record`), and then
+every own check, the period-fixed benches (`make test-bist`,
+`make test-engines`), the done-crossing reset check
+(`make crossing-cycles`), the drop maps, the worst-endpoint lists and the
+hand-off views at the grade's period. `make signoff` stays release 1.1's.
 
 ![Peak-workload static drop of the top](doc/images/trace_router_ir.png)
