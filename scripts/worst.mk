@@ -23,11 +23,11 @@ worst-endpoints:
 	  log=$(WORST_BUILD)/logs/$$name.log; \
 	  echo "== worst endpoints: $$level $(WORST_MODE) $$corner"; \
 	  start=$$(date +%s); \
-	  run=$$level$(GRADE_SUFFIX); [ $$level = trace_router ] && run=$(WORST_TOP_RUN); \
+	  run=$${level}$(GRADE_SUFFIX); [ $$level = trace_router ] && run=$(WORST_TOP_RUN); \
 	  WORST_LEVEL=$$level WORST_CORNER=$$corner SIGNOFF_MODE=$(WORST_MODE) \
 	    WORST_NETLIST=$(WORST_SIGNOFF)/$$run/layout/final.v \
 	    WORST_SPEF=$(WORST_SIGNOFF)/$$run/parasitics/$$corner.spef \
-	    WORST_SDC=constraints/$$level$(GRADE_SUFFIX).sdc WORST_TILE_VIEWS=$(WORST_TILE_VIEWS) \
+	    WORST_SDC=constraints/$${level}$(GRADE_SUFFIX).sdc WORST_TILE_VIEWS=$(WORST_TILE_VIEWS) \
 	    WORST_REPORT=$(WORST_BUILD)/$$name.txt \
 	    $(TIMER_RUN) scripts/worst_endpoints.tcl > $$log 2>&1; \
 	  status=$$?; \
