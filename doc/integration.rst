@@ -532,8 +532,9 @@ scan) are met as in the release.
 The grade's top model has the same limits as the release's, and one more
 shows at the grade's margins.
 Because the model leaves out the false path through the tiles' ``scan_in``
-pins in functional mode, it reads the scan hop from ``scan_in`` into
-``u_tile_0`` as a functional path, about 11 ps worse than sign-off's worst
-setup path, and its read-back against sign-off fails.
+pins in functional mode, the SS model reads the scan hop from ``scan_in``
+into ``u_tile_0`` as a functional path, with -71.2 ps of setup at
+``scan_in[5]`` against sign-off's worst of -34.9 ps, and its read-back
+against sign-off fails. The TT and FF models pass their read-backs.
 Apply the false path through the tiles' ``scan_in`` pins in your own
 functional constraints.
