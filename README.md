@@ -65,6 +65,24 @@ another run:
 | Done-crossing resets | each kind in each of the first three TCK cycles | core and TAP resets in cycles 1, 2 and 3 | `make crossing-cycles GRADE=1200 CHECK_PERIOD_NS=0.833` |
 | Cells | tile 26,000, top 15,000 (estimates) | tile 8,124, top 30,872 (synthesized) | sign-off size check |
 
+Open items and known weaknesses of the grade:
+
+* The top's setup at SS (-34.9 ps, 208 endpoints, `pkt_in_tdata` and the
+  other packet inputs) and its hold goal at FF (6.6 ps against 10 ps).
+  Sign-off's derates on about 530 ps of clock latency leave the packet
+  registers' capture edge about 80 ps ahead of the reference at SS and
+  47 ps behind it at FF. Record 016 gives the four runs that tried to close
+  it and what would be tried next.
+* Flat timing across the hierarchy fails by the same 35.0 ps at SS.
+* The top's SS timing model reads -71.2 ps on the scan hop into `u_tile_0`,
+  whose functional false path it drops, so its read-back fails.
+* The tile's worst feed pattern keeps 0.022 points of drop (0.778% against
+  0.8%).
+* The grade's top draws 140.6 mW at the peak window against release 1.1's
+  123.9 mW, mostly the tiles (6.23 mW each) and the SRAMs' scaled figures.
+* Without `+period_ns`, the four-state reset check runs its clock at
+  944 ps, as it always has for release 1.1, and not at 943 ps.
+
 ### Release 1.1
 
 Release 1.1 is commit `327644d`: release 1.0's database with a hold ECO on
