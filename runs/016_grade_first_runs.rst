@@ -161,6 +161,30 @@ so the derates had more latency to act on. At global route it read setup
 -80.3 ps at SS and hold 0.3 ps at FF (*layout*), both worse than attempt
 3, and it was stopped there and dropped.
 
+Table step and SRAM address pins
+--------------------------------
+
+On attempt 3's layout, as the clean-clone run of record 017 rebuilt and
+extracted it, the timer read these with sign-off's netlist, parasitics and
+the grade's constraints in func mode (a one-off query, not a project
+script):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Slack
+   * - Table step, SRAM read to the other SRAM's address, SS
+     - 108.2 ps (``g_engine[1]`` forward table, ``addr_in[4]``)
+   * - Any path into an SRAM address pin, setup at SS
+     - 103.1 ps (``g_engine[0]`` forward table, ``addr_in[1]``)
+   * - Any path into an SRAM address pin, hold at FF
+     - 32.5 ps (``g_engine[0]`` inverse table, ``addr_in[2]``)
+
+The table step keeps over 100 ps at 0.833 ns, so the hold buffers on the
+address pins fit the grade's budget, as the speed grade specification
+asks.
+
 What is left
 ------------
 
