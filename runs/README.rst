@@ -152,5 +152,14 @@ Area is the cell area with taps, and its share of the core.
      - 0, 0 in the tile
      - tile 1,961.8 um2, 50.2%
 
+   * - 017 release 1.2, clean-clone ``make signoff-1200``
+     - grade tile (PASS) and top (OPEN) GDS, whole sign-off with ``--record``
+     - tile 18.1 ps, top -34.9 ps
+     - top -3,771 ps (208 endpoints)
+     - tile 13.4 ps, top 6.6 ps at FF
+     - 0
+     - 0, 0
+     - tile 1,961.8 um2, 50.2%; top 6,979.6 um2
+
 ``signoff.csv`` holds the figures that sign-off's record check compares
 with later runs. Renew it with ``--record`` after a change that moves them.
