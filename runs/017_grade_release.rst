@@ -9,7 +9,8 @@ period-fixed benches, the done-crossing check, the drop maps, the
 worst-endpoint lists and the hand-off views at 0.833 ns. ``--release`` was
 not given, because the grade's top has open items, and a release run fails
 on any of them. Commits after ``fbf9c33`` change only documents, run
-records and the two fault-test scripts named below.
+records, the recorded figures, the open list and the three check scripts
+named below.
 
 Sign-off
 --------
