@@ -30,8 +30,9 @@ the same RTL, ports, pin positions, outlines, bump grid, SRAM sites and
 cycle-for-cycle behaviour (the [speed grade specification](doc/speed_grade.rst)).
 It is commit `fbf9c33`, and it is **not signed off**. Later commits change
 only documents, run records, the recorded figures, the open list, and
-three check scripts that the clean-clone run showed faulty (two that read
-no SLVT cell views and the worst-endpoint list's names). The grade's
+three check scripts: the layout-target fault test and the worst-endpoint
+list, which the clean-clone run showed faulty, and the top's scan chain
+check, which now also reads the SLVT cell views. The grade's
 tile passes its whole sign-off. The grade's top misses setup at SS by
 34.9 ps and the grade's hold goal of 10 ps at FF by 3.4 ps, both on the
 packet inputs, after three closure attempts (record 016), and both misses
