@@ -1,0 +1,297 @@
+# Trace router threshold-voltage ECO on the routed top of a speed grade: the plan
+
+# The packet ports' first registers need hold delay at FF and TT inside the
+# setup window at SS that their 520 ps budgets leave. Sign-off's derates
+# act on the whole clock latency there, with no common-path credit at a
+# port, so the window shrinks as the latency grows, and each RVT hold
+# buffer costs about 3 ps of setup at SS for every picosecond of hold at FF.
+# This stage swaps cells of the routed and filled top to the grade's
+# fastest flavor. The flavors share footprints and pin shapes, so no cell
+# moves and no wire changes:
+# 1. the clock spine: the trunk, the tap buffers, the tile taps and the
+#    balancing delay cells, which every register and tile pin shares, so
+#    the latency and its derates shrink while the taps stay balanced;
+# 2. cells on each packet-input path whose setup slack at SS is below the
+#    setup target, one at a time in path order, each kept only while hold
+#    through it stays at or above the hold target at every loaded corner.
+# Slack comes from the kit's extraction rules with the platform's via
+# resistances, in functional mode. This plan runs in OpenROAD itself, whose
+# extraction is the one that sign-off runs: the layout tool's own extractor
+# gave the routed top about a fifth more wire capacitance, which put its
+# hold at FF 3 ps above sign-off's and its setup at SS 7 ps below. It reads
+# the routed top as DEF (7_final.def, the final DEF as it stood before the
+# swaps) and writes the swaps as a list, which top_port_eco_apply.tcl then
+# makes on the routed database.
+
+set ::SIGNOFF_MODE func
+source [file join [file dirname [info script]] top_libraries.tcl]
+
+# Targets
+# The fast flavor is SLVT. Setup at SS and hold at FF and TT keep a few
+# picoseconds over sign-off's bar and the grade's 10 ps hold goal, since
+# sign-off times one corner a session, with the reference register at that
+# corner's mean, where this session loads all three and takes the one
+# register nearest the mean at every corner. On the routed top before the
+# swaps this session read setup 2.2 ps lower at SS, and hold 0.7 ps higher
+# at FF and 2.5 ps higher at TT, than sign-off.
+set eco_flavor SL
+set eco_setup_target 6
+set eco_hold_target 13
+read_def $results/7_final.def
+read_constraints
+set block [ord::get_db_block]
+
+proc eco_fail {text} {
+  puts "eco: FAIL $text"
+  exit 1
+}
+
+# Extract the routed wires and annotate every loaded corner
+# The technology LEF gives cut layers no resistance; the platform's RC file
+# gives them in kilohms. ASAP7 has one rule set, so every corner reads the
+# same parasitics.
+set rc_file [open $platform/setRC.tcl]
+foreach line [split [read $rc_file] "\n"] {
+  if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> cut kilohms]} {
+    [[ord::get_db_tech] findLayer $cut] setResistance [expr {$kilohms * 1000.0}]
+  }
+}
+close $rc_file
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef_file $results/eco_extracted.spef
+write_spef $spef_file
+proc annotate {} {
+  global corners spef_file
+  foreach corner_name $corners {
+    read_spef -corner $corner_name $spef_file
+  }
+}
+annotate
+
+# Read the constraints again on the extracted wires
+# The port budgets count from the register at the mean clock arrival, which
+# the constraints pick when they are read, as sign-off does after it has
+# read the parasitics; the parasitics follow them, since a load set later
+# is timed wrongly until the parasitics are read again.
+read_sdc $sdc_file
+annotate
+report_corner_slack eco_before
+
+# Give the worst slack from the packet inputs at each loaded corner
+set packet_inputs [get_ports {pkt_in_tdata[*] pkt_in_tvalid pkt_in_tlast pkt_out_tready}]
+proc port_slack {stage} {
+  global corners packet_inputs
+  foreach corner_name $corners {
+    foreach kind {max min} {
+      set worst {}
+      foreach path [find_timing_paths -from $packet_inputs -path_delay $kind -corner $corner_name -group_path_count 1] {
+        set worst [get_property $path slack]
+      }
+      if {$worst eq ""} {
+        eco_fail "no $kind path from the packet inputs at $corner_name"
+      }
+      stage_note [format "eco: %s packet inputs %s %s %.1f ps" $stage $corner_name \
+        [expr {$kind eq "max" ? "setup" : "hold"}] $worst]
+    }
+  }
+}
+port_slack before
+
+# Give the worst hold slack through pins over every loaded corner, or
+# nothing where no hold path runs through them
+proc hold_through {pins} {
+  set worst {}
+  foreach corner_name $::corners {
+    foreach path [find_timing_paths -path_delay min -through $pins -corner $corner_name -group_path_count 1] {
+      lappend worst [get_property $path slack]
+    }
+  }
+  if {![llength $worst]} {
+    return {}
+  }
+  tcl::mathfunc::min {*}$worst
+}
+
+# Give the same cell in the fast flavor, or nothing
+proc fast_cell {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regsub {_(R|L)$} $master _$::eco_flavor faster]} {
+    return {}
+  }
+  set cell [lindex [get_lib_cells -quiet */$faster] 0]
+  if {$cell eq ""} {
+    eco_fail "no $faster for [$inst getName]"
+  }
+  return $cell
+}
+set swaps {}
+
+# 1. The clock spine
+set spine 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^clk_(trunk|tap|tile_tap|delay)_} $name]} {
+    continue
+  }
+  set cell [fast_cell $inst]
+  if {$cell eq ""} {
+    continue
+  }
+  lappend swaps [list $name [[$inst getMaster] getName] [get_property $cell name]]
+  replace_cell [get_cells $name] $cell
+  incr spine
+}
+stage_note "eco: $spine clock spine cells swapped to the $eco_flavor flavor"
+
+# Read the constraints again on the new spine, whose mean register moved
+read_sdc $sdc_file
+annotate
+port_slack spine
+
+# 2. Cells on the packet-input paths short of setup
+# Each round first takes the short paths' cells as names, since a swap
+# retimes the design and leaves earlier path objects stale.
+set refused [dict create]
+set path_swaps 0
+for {set round 0} {$round < 12} {incr round} {
+  set short_paths {}
+  foreach path [find_timing_paths -from $packet_inputs -path_delay max -corner SS \
+    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $eco_setup_target] {
+    if {[get_property $path slack] >= $eco_setup_target} {
+      continue
+    }
+    # From the register back to the port: the logic next to the register
+    # gains more setup for the hold that it gives up than a hold buffer
+    set cells {}
+    foreach point [lreverse [get_property $path points]] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      lappend cells [get_full_name [get_cells -of_objects $pin]]
+    }
+    lappend short_paths $cells
+  }
+  set changed 0
+  foreach cells $short_paths {
+    foreach name $cells {
+      if {[dict exists $refused $name]} {
+        continue
+      }
+      set inst [$block findInst $name]
+      if {[regexp {^(SDF|DFF|ICG|DHL|DLL|ASYNC)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set cell [fast_cell $inst]
+      if {$cell eq ""} {
+        continue
+      }
+      set old [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+      replace_cell [get_cells $name] $cell
+      set hold [hold_through [get_pins -of_objects [get_cells $name] -filter "direction == output"]]
+      if {$hold ne "" && $hold < $eco_hold_target} {
+        replace_cell [get_cells $name] $old
+        dict set refused $name 1
+        continue
+      }
+      lappend swaps [list $name [get_property $old name] [get_property $cell name]]
+      incr path_swaps
+      set changed 1
+      # One swap a path in each round, so that the next round sees its gain
+      break
+    }
+  }
+  if {!$changed} {
+    break
+  }
+}
+stage_note "eco: $path_swaps cells on the packet-input paths swapped to the $eco_flavor flavor, [dict size $refused] kept for hold"
+
+# 3. Cells on the packet-input paths short of hold
+# The faster clock spine moves the reference register too, and a few
+# packet registers then hold less at FF than the target. A cell on such a
+# hold path in a fast flavor (SLVT or LVT) goes one flavor slower, kept
+# only while setup through it stays at or above the setup target at SS.
+# Give the worst setup slack through pins at SS, or nothing
+proc setup_through {pins} {
+  set worst {}
+  foreach path [find_timing_paths -path_delay max -through $pins -corner SS -group_path_count 1] {
+    lappend worst [get_property $path slack]
+  }
+  if {![llength $worst]} {
+    return {}
+  }
+  tcl::mathfunc::min {*}$worst
+}
+set slower_flavor {SL L L R}
+set held [dict create]
+set hold_swaps 0
+for {set round 0} {$round < 12} {incr round} {
+  set short_paths {}
+  foreach corner_name [lrange $corners 1 end] {
+    foreach path [find_timing_paths -from $packet_inputs -path_delay min -corner $corner_name \
+      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $eco_hold_target] {
+      if {[get_property $path slack] >= $eco_hold_target} {
+        continue
+      }
+      set cells {}
+      foreach point [lreverse [get_property $path points]] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+          continue
+        }
+        lappend cells [get_full_name [get_cells -of_objects $pin]]
+      }
+      lappend short_paths $cells
+    }
+  }
+  set changed 0
+  foreach cells $short_paths {
+    foreach name $cells {
+      if {[dict exists $held $name]} {
+        continue
+      }
+      set inst [$block findInst $name]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(SDF|DFF|ICG|DHL|DLL|ASYNC)} $master]} {
+        continue
+      }
+      if {![regexp {^(.*)_(SL|L)$} $master -> base flavor]} {
+        continue
+      }
+      set slower [lindex [get_lib_cells -quiet */${base}_[dict get $slower_flavor $flavor]] 0]
+      if {$slower eq ""} {
+        continue
+      }
+      set old [lindex [get_lib_cells -quiet */$master] 0]
+      replace_cell [get_cells $name] $slower
+      set setup [setup_through [get_pins -of_objects [get_cells $name] -filter "direction == output"]]
+      if {$setup ne "" && $setup < $eco_setup_target} {
+        replace_cell [get_cells $name] $old
+        dict set held $name 1
+        continue
+      }
+      lappend swaps [list $name [get_property $old name] [get_property $slower name]]
+      incr hold_swaps
+      set changed 1
+      break
+    }
+  }
+  if {!$changed} {
+    break
+  }
+}
+stage_note "eco: $hold_swaps cells on the packet-input hold paths swapped one flavor slower, [dict size $held] kept for setup"
+port_slack after
+report_corner_slack eco_after
+
+# List the swaps
+set out [open $results/eco_swaps.tsv w]
+puts $out "instance\tfrom\tto"
+foreach swap $swaps {
+  puts $out [join $swap "\t"]
+}
+close $out
+file delete $spef_file
+stage_note "eco: [llength $swaps] swaps listed in $results/eco_swaps.tsv"
