@@ -21,6 +21,14 @@ TIMER ?= sta
 TIMER_THREADS ?= 4
 TIMER_RUN = $(TIMER) -no_splash -threads $(TIMER_THREADS) -exit
 
+# Layout timing that must match sign-off's: OpenROAD with its own extractor
+# The layout tool's extractor gave the routed grade top about a fifth more
+# wire capacitance than the extraction that sign-off runs, so the grade's
+# ECO plan, which weighs hold at FF against setup at SS to a few
+# picoseconds, reads the routed DEF in OpenROAD.
+MATCH_PNR ?= openroad
+MATCH_PNR_RUN = $(MATCH_PNR) -no_splash -exit
+
 # Equivalence: a netlist against the RTL reference
 EQUIV ?= eqcheck
 EQUIV_RUN = python3 tools/eqcheck_run.py --tool $(EQUIV)

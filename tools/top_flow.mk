@@ -175,8 +175,27 @@ $(TOP_BUILD)/6_route.odb: flow/top_route.tcl $(TOP_ROUTE_SCRIPTS) $(TOP_BUILD)/5
 	@! test -s $(TOP_BUILD)/reports/route_drc.rpt || { echo "detailed route left violations"; exit 1; }
 
 # Fill, supplies, final DEF and netlist
-$(TOP_BUILD)/final.def: flow/top_final.tcl $(TOP_ROUTE_SCRIPTS) $(TOP_BUILD)/6_route.odb
+# A grade's routed top then takes its threshold-voltage ECO: the plan reads
+# the final DEF as 7_final.def and lists the swaps, and the swaps are made
+# on 7_final.odb, which writes 8_eco.odb and the final DEF and netlist
+# again. The release's recipe is unchanged.
+TOP_ECO_SCRIPT = $(if $(GRADE),flow/top_port_eco.tcl flow/top_port_eco_apply.tcl)
+$(TOP_BUILD)/final.def: flow/top_final.tcl $(TOP_ROUTE_SCRIPTS) $(TOP_BUILD)/6_route.odb $(TOP_ECO_SCRIPT)
 	$(call top_route_stage,flow/top_final.tcl,final)
+	$(if $(GRADE),$(call top_port_eco))
+
+# The grade's ECO plan loads SS, FF and TT at once, so that hold at TT
+# counts too
+define top_port_eco
+	@echo "== top port eco"
+	@cp $(TOP_BUILD)/final.def $(TOP_BUILD)/7_final.def
+	@$(TOP_ROUTE_ENV) TOP_CORNER="SS FF TT" $(MATCH_PNR_RUN) -threads $(TOP_ROUTE_THREADS) flow/top_port_eco.tcl \
+	  > $(TOP_LOGS)/port_eco_plan.log 2>&1 || { tail -30 $(TOP_LOGS)/port_eco_plan.log; exit 1; }
+	@grep -E '^== trace_router' $(TOP_LOGS)/port_eco_plan.log
+	@$(TOP_ROUTE_ENV) $(PNR) -threads $(TOP_ROUTE_THREADS) -exit flow/top_port_eco_apply.tcl \
+	  > $(TOP_LOGS)/port_eco_apply.log 2>&1 || { tail -30 $(TOP_LOGS)/port_eco_apply.log; exit 1; }
+	@grep -E '^== trace_router' $(TOP_LOGS)/port_eco_apply.log
+endef
 
 # GDS, with the routed tile's own GDS as the tile's layout
 $(TOP_BUILD)/final.gds: flow/top_gds.py $(TOP_BUILD)/final.def $(TOP_TILE_GDS)
