@@ -31,9 +31,9 @@ source [file join [file dirname [info script]] top_libraries.tcl]
 # picoseconds over sign-off's bar and the grade's 10 ps hold goal, since
 # sign-off times one corner a session, with the reference register at that
 # corner's mean, where this session loads all three and takes the one
-# register nearest the mean at every corner. On the routed top before the
-# swaps this session read setup 2.2 ps lower at SS, and hold 0.7 ps higher
-# at FF and 2.5 ps higher at TT, than sign-off.
+# register nearest the mean at every corner. On the grade's routed top this
+# session read the packet inputs within 0.3 ps of sign-off before the
+# swaps, and within 0.3 ps after them.
 set eco_flavor SL
 set eco_setup_target 6
 set eco_hold_target 13
