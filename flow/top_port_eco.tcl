@@ -17,8 +17,9 @@
 # Slack comes from the kit's extraction rules with the platform's via
 # resistances, in functional mode. This plan runs in OpenROAD itself, whose
 # extraction is the one that sign-off runs: the layout tool's own extractor
-# gave the routed top about a fifth more wire capacitance, which put its
-# hold at FF 3 ps above sign-off's and its setup at SS 7 ps below. It reads
+# gave the routed top 9% more wire capacitance in all (19% on a packet
+# input's net), and a first version of this plan run in the layout tool read
+# hold at FF 3 ps above sign-off's and setup at SS 7 ps below. It reads
 # the routed top as DEF (7_final.def, the final DEF as it stood before the
 # swaps) and writes the swaps as a list, which top_port_eco_apply.tcl then
 # makes on the routed database.
