@@ -22,8 +22,8 @@ TIMER_THREADS ?= 4
 TIMER_RUN = $(TIMER) -no_splash -threads $(TIMER_THREADS) -exit
 
 # Layout timing that must match sign-off's: OpenROAD with its own extractor
-# The layout tool's extractor gave the routed grade top about a fifth more
-# wire capacitance than the extraction that sign-off runs, so the grade's
+# The layout tool's extractor gave the routed grade top 9% more wire
+# capacitance than the extraction that sign-off runs, so the grade's
 # ECO plan, which weighs hold at FF against setup at SS to a few
 # picoseconds, reads the routed DEF in OpenROAD.
 MATCH_PNR ?= openroad
