@@ -292,11 +292,17 @@ specification holds the result.
        least the register's hold time plus 8 ps of uncertainty and the 10 ps
        goal. The port registers are placed at the west pins, their clock
        arrives within 41.7 ps of the reference point, and the flow's own
-       repair adds the hold delay inside the setup window.
+       repair adds the hold delay inside the setup window. Three closure
+       attempts by repair settings left the window short (record 016),
+       because sign-off's derates act on the whole clock latency at a port.
+       A threshold-voltage ECO on the routed top then puts the shared clock
+       spine in SLVT, which shortens that latency, and swaps single cells on
+       the packet-input paths within both targets (record 018).
      - Sign-off's slack and clocks checks of ``trace_router_1200`` at SS;
        the ten worst endpoints of each group at SS, TT and FF
        (``make worst-endpoints GRADE=1200``), with every packet port listed
-       in the grade's closure record 017; each path's slack in run record 016
+       in the grade's closure record 017; each path's slack in run records
+       016 and 018, with the ECO's trial layouts timed by sign-off
    * - G3
      - The SRAM's part of the table step does not shrink with the clock. It
        takes 240 ps clock to output (218 ps in its typical-only view plus the

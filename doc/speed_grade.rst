@@ -67,6 +67,11 @@ top    hold repair margin 15 ps, against the release's 5 ps
 top    RVT, LVT and SLVT cells for repair, with SLVT fillers
 top    hold repair at global route may take setup slack, and setup is
        repaired again after it
+top    after fill, a threshold-voltage ECO: the clock spine (trunk, taps, tile
+       taps and balancing delay cells, 37 cells) in SLVT, and cells on the
+       packet-input paths swapped to SLVT for setup or one flavor slower for
+       hold, each within 6 ps of setup at SS and 13 ps of hold at FF and TT
+       (``flow/top_port_eco.tcl``, record 018)
 =====  ========================================================================
 
 In the layout's own view of the constraints (no sign-off mode), the tile
@@ -185,6 +190,23 @@ The run record on closure with margin (record 013) found the release's
 stream registers clocked about 84 ps ahead of the reference register, with
 two hold buffers (77 ps) on each path, so that is where the grade must find
 the time.
+
+As built, that gap came from the derates more than from the tree. A port's
+budget counts from the reference register's clock arrival with no
+common-path credit, so sign-off's 5% derates, late on the reference and
+early on the capture register, act on the whole latency of both. On the
+grade's routed top before its ECO that took 78 ps at SS and 54 ps at FF out
+of the window, with the packet registers within 10 to 15 ps of the
+reference before derates. RVT hold buffers cost about 2.4 ps at SS for each
+picosecond at FF on these paths, and SLVT ones about 2.0.
+The grade therefore shortens the latency: the ECO puts the clock spine,
+which every register and tile pin shares, in SLVT, which took the
+reference register's late arrival at SS from 581.5 ps to 446.4 ps while
+the taps stay balanced. Swapping the whole tree would have moved the top's
+registers ahead of the tiles' RVT trees and cost the processor inputs into
+the tiles their hold (record 018). The ECO then swaps single cells on the
+packet-input paths, which share footprints and pins across the flavors, so
+no wire changes.
 
 Tile port budgets
 -----------------
