@@ -43,11 +43,11 @@ trace_router_1200,core_area_um2,74467.6
 trace_router_1200,die_area_um2,76082.9
 trace_router_1200,excepted_endpoints,524
 trace_router_1200,exceptions,14
-trace_router_1200,hold_slack_ns,0.006621
+trace_router_1200,hold_slack_ns,0.012877
 trace_router_1200,max_delays_ns,0.833
 trace_router_1200,period_ns,0.833
-trace_router_1200,power_mw,140.585
-trace_router_1200,setup_slack_ns,-0.034938
+trace_router_1200,power_mw,140.676
+trace_router_1200,setup_slack_ns,0.003424
 trace_router_1200,swap_engine_cycles,17192
 trace_router_1200,synth_cells,30872
 trace_router_1200,table_cycles_per_step,1
