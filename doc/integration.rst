@@ -491,41 +491,45 @@ It drops into the same place as release 1.1: the outline, the pins, the
 tile placement, the bump sites and the keep-outs are the same, and the
 grade's LEF gives the same pin shapes.
 Everything above holds for the grade except what this section gives.
-The grade is not signed off, and its top misses the figures below, so you
-can use it at 1.2 GHz only with the packet inputs' shortfall covered on your
-side.
+Both grade levels are signed off at 0.833 ns (record 018).
 
 ``make handoff GRADE=1200`` writes the grade's views into
 ``build/handoff_1200/LEVEL/`` with the same file names as the release's.
 The grade's Liberty models are those of its own layouts at 0.833 ns, with
-SLVT cells inside the top.
+SLVT cells inside the top: the clock spine (trunk, taps, tile taps and
+balancing delay cells) and some cells on the packet-input paths, from the
+top's threshold-voltage ECO.
 
 ======================================  ========================  ==========================  ==============================
 Figure                                  Release 1.1               1.2 GHz grade               Run
 ======================================  ========================  ==========================  ==============================
 ``clk_core`` period                     0.943 ns                  0.833 ns                    constraints
-Setup at SS, top, func and mbist        31.9 ps                   -34.9 ps                    top sign-off, record 017
-Hold at FF, top, every mode             10.8 ps                   6.6 ps (goal 10 ps)         top sign-off, record 017
-Hold at TT, top, every mode             20.6 ps                   12.9 ps                     top sign-off, record 017
-Setup at SS and hold at FF, tile        46.8 ps and 12.6 ps       18.1 ps and 13.4 ps         tile sign-off, record 016
-SLVT share, tile and top                0% and 0%                 0% and 10.5%                ``make targets GRADE=1200``
-Power at the peak window, tile          5.51 mW                   6.23 mW                     tile sign-off, record 016
-Power at the peak window, top           123.9 mW                  140.6 mW                    top sign-off, record 017
+Setup at SS, top, func and mbist        31.9 ps                   3.4 ps                      top sign-off, record 018
+Hold at FF, top, every mode             10.8 ps                   12.9 ps (goal 10 ps)        top sign-off, record 018
+Hold at TT, top, every mode             20.6 ps                   21.2 ps                     top sign-off, record 018
+Setup at SS and hold at FF, tile        46.8 ps and 12.6 ps       18.1 ps and 13.4 ps         tile sign-off, record 018
+SLVT share, tile and top                0% and 0%                 0% and 10.7%                ``make targets GRADE=1200``
+Power at the peak window, tile          5.51 mW                   6.23 mW                     tile sign-off, record 018
+Power at the peak window, top           123.9 mW                  140.7 mW                    top sign-off, record 018
 Drop, tile, worst feed pattern          0.581% (limit 0.6%)       0.778% (limit 0.8%)         ``make tile-ir-feeds``
-Drop, top                               1.127% (limit 1.8%)       1.279% (limit 1.6%)         top sign-off, record 017
+Drop, top                               1.127% (limit 1.8%)       1.279% (limit 1.6%)         top sign-off, record 018
 ======================================  ========================  ==========================  ==============================
 
 The top's power at the peak window counts each SRAM at its Liberty power
 plus the grade's 9.1 mW (256x256) or 2.3 mW (256x32), so it is an estimate.
 
-The packet inputs are the grade's shortfall.
+The packet inputs are the grade's tightest paths.
 At 0.833 ns they keep 283 ps of the cycle after their 520 ps budget, and
-sign-off's derates on the clock latency leave the packet registers' capture
-edge about 80 ps ahead of the reference point at SS and 47 ps behind it at
-FF.
-The grade's top therefore needs ``pkt_in_tdata`` to arrive 35 ps
-earlier than the 520 ps budget at SS, and its hold at FF keeps only
-6.6 ps beyond the 0 ps early budget.
+sign-off's derates act on the whole clock latency at a port, since a port's
+budget counts from the reference register with no common-path credit.
+The grade's top keeps 3.4 ps of setup at SS on them (``pkt_in_tvalid`` into
+``u_rx.in_ready``) and at least 12.9 ps of hold at FF with the 0 ps early
+budget, so an input that arrives later than the 520 ps budget, or earlier
+than the clock edge, is not covered.
+The ECO that closed them made the top's clock spine SLVT, so the reference
+register's late arrival at SS is 446.4 ps, against 581.5 ps before it; the
+tile pins are fed from the same spine and keep their balance with the top's
+taps.
 The other budgets (``proc_data``, ``trace_lane``, ``trace_step``, JTAG and
 scan) are met as in the release.
 
@@ -533,8 +537,9 @@ The grade's top model has the same limits as the release's, and one more
 shows at the grade's margins.
 Because the model leaves out the false path through the tiles' ``scan_in``
 pins in functional mode, the SS model reads the scan hop from ``scan_in``
-into ``u_tile_0`` as a functional path, with -71.2 ps of setup at
-``scan_in[5]`` against sign-off's worst of -34.9 ps, and its read-back
-against sign-off fails. The TT and FF models pass their read-backs.
+into ``u_tile_0`` as a functional path, with -52.5 ps of setup at
+``scan_in[5]`` against sign-off's worst of 3.4 ps, and its read-back
+against sign-off fails (record 018). The TT and FF models pass their
+read-backs.
 Apply the false path through the tiles' ``scan_in`` pins in your own
 functional constraints.

@@ -161,5 +161,15 @@ Area is the cell area with taps, and its share of the core.
      - 0, 0
      - tile 1,961.8 um2, 50.2%; top 6,979.6 um2
 
+   * - 018 1.2 GHz grade, the top's threshold-voltage ECO and release run
+     - grade tile (PASS) and ECO top (PASS) GDS, whole sign-off with
+       ``--record`` in a clean clone; three trial layouts, slack only
+     - tile 18.1 ps, top 3.4 ps
+     - 0
+     - tile 13.4 ps, top 12.9 ps at FF
+     - 0
+     - 0, 0
+     - tile 1,961.8 um2, 50.2%; top 6,979.6 um2
+
 ``signoff.csv`` holds the figures that sign-off's record check compares
 with later runs. Renew it with ``--record`` after a change that moves them.

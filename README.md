@@ -28,24 +28,33 @@ record of each run that decided something.
 Release 1.2 is the router built again for a `clk_core` of 0.833 ns, with
 the same RTL, ports, pin positions, outlines, bump grid, SRAM sites and
 cycle-for-cycle behaviour (the [speed grade specification](doc/speed_grade.rst)).
-It is commit `fbf9c33`, and it is **not signed off**. Later commits change
-only documents, run records, the recorded figures, the open list, and
-three check scripts: the layout-target fault test and the worst-endpoint
-list, which the clean-clone run showed faulty, and the top's scan chain
-check, which now also reads the SLVT cell views. The grade's
-tile passes its whole sign-off. The grade's top misses setup at SS by
-34.9 ps and the grade's hold goal of 10 ps at FF by 3.4 ps, both on the
-packet inputs, after three closure attempts (record 016), and both misses
-stand in [signoff/pending](signoff/pending). The release goes on from that
-best routed top, which meets hold at every corner and mode.
+It is commit `e04b198`, and both grade levels are signed off: a clean
+clone of `e04b198` placed beside the lock ran `make signoff-1200` with
+`--record` and gave SIGNOFF PASS for `trace_tile_1200` and
+`trace_router_1200` (record 018). Later commits change documents, run
+records, the recorded figures, the open list, and comments in two build
+files (the ECO plan's script and the tool settings).
+
+The grade's top closes by a threshold-voltage ECO on its routed database
+(record 018): the clock spine that every register and tile pin shares goes
+to SLVT, which shortens the latency on which sign-off's derates act at the
+packet ports, and single cells on the packet-input paths are swapped to
+SLVT for setup or one flavor slower for hold. No cell moves and no wire
+changes. Three closure attempts by repair settings had left the packet
+inputs 34.9 ps short at SS (record 016).
 
 | Level | Sign-off | Run |
 |---|---|---|
-| `trace_tile_1200` | SIGNOFF PASS (27 checks passed, 7 not applicable) | whole run with `--record` in the working checkout and in the clean-clone `make signoff-1200`, records 016 and 017 |
-| `trace_router_1200` | SIGNOFF OPEN (27 checks passed; open: slack, goals) | clean-clone `make signoff-1200` with `--record`, record 017 |
+| `trace_tile_1200` | SIGNOFF PASS (27 checks passed, 7 not applicable) | clean-clone `make signoff-1200` with `--record`, records 017 and 018 |
+| `trace_router_1200` | SIGNOFF PASS (29 checks passed, 5 not applicable), goals met | clean-clone `make signoff-1200` with `--record`, record 018 |
+
+`--record` writes the figures that sign-off's record check compares
+later; a run with `--record` does not compare them (record 018). Every own
+check of that run passed except the top's SS timing model read-back,
+listed below.
 
 Targets of the grade against measured results, from the clean-clone
-`make signoff-1200` of `fbf9c33` (record 017) unless the row names
+`make signoff-1200` of `e04b198` (record 018) unless the row names
 another run:
 
 | Target | Limit | Measured | Run |
@@ -54,33 +63,36 @@ another run:
 | Route-engine table step | one a cycle | 14,336 cycles for 14,336 steps | bench `workload` |
 | Full swap, cycles times engines | at most 22,000 | 8,596 x 2 = 17,192 | bench `workload` |
 | Swap at 1, 3, 4 engines | 21,000/`ENGINES` | 17,168, 6,455, 4,317 | `make test-engines CHECK_PERIOD_NS=0.833` |
-| Static drop, tile | 0.8% at peak workload power | 0.749% (VSS) at 6.23 mW; at the four feed patterns at most 0.778% (VSS) | tile sign-off; `make tile-ir-feeds GRADE=1200`, record 016 |
-| Static drop, top | 1.6% at peak workload power | 1.279% (VSS), 1.221% (VDD) at 140.6 mW with the tiles at 6.23 mW | top sign-off |
+| Static drop, tile | 0.8% at peak workload power | 0.749% (VSS) at 6.23 mW; at the four feed patterns at most 0.778% (VSS) | tile sign-off; `make tile-ir-feeds GRADE=1200` |
+| Static drop, top | 1.6% at peak workload power | 1.279% (VSS), 1.221% (VDD) at 140.7 mW with the tiles at 6.23 mW | top sign-off |
 | Tile utilization, routed | 50% (band 49% to 51%) | 50.6% | `make targets GRADE=1200` |
 | Channels between tiles | at most 10 um | 5.778 um | `make targets GRADE=1200` |
-| SLVT share | at most 35% at each level | tile 0%, top 10.5% | `make targets GRADE=1200` |
+| SLVT share | at most 35% at each level | tile 0%, top 10.7% (5,499 of 51,176 cells) | `make targets GRADE=1200` |
 | Setup and hold, tile, every mode and corner | not negative; hold goal 10 ps at FF and TT | setup 18.1 ps (SS), hold 13.4 ps (FF) | tile sign-off |
-| Setup, top, every mode | not negative | **-34.9 ps at SS in func and mbist** (208 packet-input endpoints), open; shift 327.3 ps | top sign-off |
-| Hold, top, every mode | not negative; goal 10 ps at FF and TT | 6.6 ps (FF), 12.9 ps (TT), 20.6 ps (SS): **the FF goal is open** | top sign-off |
-| Setup and hold, flat across the hierarchy | not negative | **setup -35.0 ps at SS in func and mbist**, hold 7.1 ps (FF), 13.0 ps (TT), every mode | `make flat-timing GRADE=1200` |
+| Setup, top, every mode | not negative | 3.4 ps at SS in func and mbist (`pkt_in_tvalid` to `u_rx.in_ready`); shift 327.3 ps | top sign-off |
+| Hold, top, every mode | not negative; goal 10 ps at FF and TT | 12.9 ps (FF), 21.2 ps (TT), 31.4 ps (SS) | top sign-off |
+| Setup and hold, flat across the hierarchy | not negative | setup 3.3 ps at SS (func and mbist), hold 12.9 ps (FF), 21.8 ps (TT), every mode | `make flat-timing GRADE=1200` |
 | Keep-outs | no cells, no metal below M8 | clear at both levels | `make targets GRADE=1200` |
 | Done-crossing resets | each kind in each of the first three TCK cycles | core and TAP resets in cycles 1, 2 and 3 | `make crossing-cycles GRADE=1200 CHECK_PERIOD_NS=0.833` |
 | Cells | tile 26,000, top 15,000 (estimates) | tile 8,124, top 30,872 (synthesized) | sign-off size check |
 
 Open items and known weaknesses of the grade:
 
-* The top's setup at SS (-34.9 ps, 208 endpoints, `pkt_in_tdata` and the
-  other packet inputs) and its hold goal at FF (6.6 ps against 10 ps).
-  Sign-off's derates on about 530 ps of clock latency leave the packet
-  registers' capture edge about 80 ps ahead of the reference at SS and
-  47 ps behind it at FF. Record 016 gives the four runs that tried to close
-  it and what would be tried next.
-* Flat timing across the hierarchy fails by the same 35.0 ps at SS.
-* The top's SS timing model reads -71.2 ps on the scan hop into `u_tile_0`,
-  whose functional false path it drops, so its read-back fails.
+* The top's SS timing model reads -52.5 ps at `scan_in[5]`, where
+  sign-off reads 3.4 ps, because the model leaves out the functional-mode
+  false path through the tiles' `scan_in` pins; its read-back fails and
+  stands in [signoff/pending](signoff/pending). The TT and FF models pass.
+* The packet inputs keep 3.4 ps of setup at SS. The ECO's own target of
+  6 ps was not reached: 73 further swaps would each have taken hold at FF
+  or TT under its 13 ps target (record 018).
+* `--release` was not run on the grade levels: the clean-clone run used
+  `--record`, which writes the figures that a release run compares.
+* The grade top's GDS was built once in record 018; its byte-for-byte
+  rebuild was not checked there. The grade tile's GDS rebuilt byte for
+  byte.
 * The tile's worst feed pattern keeps 0.022 points of drop (0.778% against
   0.8%).
-* The grade's top draws 140.6 mW at the peak window against release 1.1's
+* The grade's top draws 140.7 mW at the peak window against release 1.1's
   123.9 mW, mostly the tiles (6.23 mW each) and the SRAMs' scaled figures.
 * Without `+period_ns`, the four-state reset check runs its clock at
   944 ps, as it always has for release 1.1, and not at 943 ps.
@@ -96,16 +108,16 @@ both levels of 1.0 byte for byte, applied the ECO, passed the release
 sign-off of the tile and of the ECO top and every own check, and wrote the
 ECO's hand-off views in 169 minutes (record 015). Commits after `327644d`
 add the 1.2 GHz grade. They leave 1.1's RTL, constraints and settings as
-they were, and a clean clone of `fbf9c33` beside the lock rebuilt
-1.1's DEF and netlists byte for byte (`make layouts`, `make top-eco`,
-record 017). Each GDS of 1.1 carries its write time, so only its DEF and
+they were, and clean clones of `fbf9c33` and of `2d39871` beside the lock
+rebuilt 1.1's DEF and netlists byte for byte (`make layouts`,
+`make top-eco`, records 017 and 018). Each GDS of 1.1 carries its write time, so only its DEF and
 netlists rebuild byte for byte. The grade's GDS is written without time
 stamps, and its tile's GDS rebuilt byte for byte in that clone.
 
 | Level | Sign-off | Run |
 |---|---|---|
-| `trace_tile` | SIGNOFF PASS (28 checks passed, 6 not applicable) | `--release`, in the working checkout and in the clean-clone `make signoff` of `327644d`, record 015 |
-| `trace_router_eco`, the ECO top | SIGNOFF PASS (31 checks passed, 3 not applicable), frozen and goals passing | `--release` in the clean-clone `make signoff` of `327644d`; a whole run with `--record` in the working checkout (30 passed, record not compared), record 015 |
+| `trace_tile` | SIGNOFF PASS (28 checks passed, 6 not applicable) | `--release`, in the working checkout and in the clean-clone `make signoff` of `327644d`, record 015; again with `--release` in clean clones of `fbf9c33` and `2d39871`, records 017 and 018 |
+| `trace_router_eco`, the ECO top | SIGNOFF PASS (31 checks passed, 3 not applicable), frozen and goals passing | `--release` in the clean-clone `make signoff` of `327644d`; a whole run with `--record` in the working checkout (30 passed, record not compared), record 015; again with `--release` in clean clones of `fbf9c33` and `2d39871`, records 017 and 018 |
 | `trace_router`, release 1.0's top | SIGNOFF PASS (30 passed, 4 not applicable) | release run at `762e128`, record 014; again with `--release` on the 1.0 database in the working checkout at `327644d`, with its configuration split into the part shared with the ECO's and its own files, record 015 |
 
 `make signoff` rebuilds release 1.0 (`make layouts`), applies the ECO
