@@ -224,7 +224,23 @@ that nothing fails under (trial C's slack check said so).
 
 ``--release`` was not given: a run with ``--record`` writes the figures
 that the record check compares later, and the two can't be combined. The
-grade's rows of ``runs/signoff.csv`` are this run's.
+grade's rows of ``runs/signoff.csv`` are this run's. Both grade levels were
+then signed off with ``--release`` on the same clone's build, against the
+figures that run had recorded (the rows committed after it). The tile
+passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS trace_tile_1200: 28 passed; not applicable: frozen, macros,
+     antenna, rebuilt, levels, faults
+
+The top's release run was stopped after 62 minutes, before its drc,
+mutants, constraint audit, goals and record checks had reported, so that
+the session could end with no run going. Every check that had reported
+passed (lock, size, structure, design, equiv, crossings, rtl, bench,
+placement, coverage, grid, lvs, parasitics, electrical, slack, corners,
+power, gatesim, macros, ir, routing). The top's release run is still to be
+made.
 
 Own checks in the same run, at 0.833 ns where a bench fixes the period:
 

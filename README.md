@@ -85,8 +85,11 @@ Open items and known weaknesses of the grade:
 * The packet inputs keep 3.4 ps of setup at SS. The ECO's own target of
   6 ps was not reached: 73 further swaps would each have taken hold at FF
   or TT under its 13 ps target (record 018).
-* `--release` was not run on the grade levels: the clean-clone run used
-  `--record`, which writes the figures that a release run compares.
+* The clean-clone run used `--record`. On its build the grade tile then
+  passed with `--release` (28 passed); the top's `--release` run was
+  stopped before its drc, mutants, constraint audit, goals and record
+  checks reported, every earlier check passing, and is still to be made
+  (record 018).
 * The grade top's GDS was built once in record 018; its byte-for-byte
   rebuild was not checked there. The grade tile's GDS rebuilt byte for
   byte.
