@@ -28,8 +28,54 @@ set model_sdc [file rootname $out_file].sdc
 set copy [open $model_sdc w]
 puts $copy [join $lines "\n"]
 close $copy
+
+# Note each false path that runs only through pins as it is read, since the
+# model leaves out exceptions with -through.
+set through_cuts {}
+rename set_false_path handoff_set_false_path
+proc set_false_path {args} {
+  if {[llength $args] == 2 && [lindex $args 0] eq "-through"} {
+    lappend ::through_cuts [lindex $args 1]
+  }
+  uplevel 1 [list handoff_set_false_path {*}$args]
+}
 read_sdc $model_sdc
+rename set_false_path {}
+rename handoff_set_false_path set_false_path
 file delete $model_sdc
+
+# Carry those false paths to the ports
+# A false path through the tiles' scan_in pins in functional mode would
+# otherwise come back as setup and hold arcs of the top's scan_in ports.
+# An input port whose every endpoint lies among a cut's pins starts only
+# paths that the cut drops, so a false path from that port drops the same
+# paths, and the model keeps it. A port that reaches other endpoints keeps
+# its arcs.
+foreach pins $through_cuts {
+  set cut {}
+  foreach pin $pins {
+    dict set cut [get_full_name $pin] 1
+  }
+  set carried {}
+  foreach start [get_fanin -to $pins -startpoints_only -flat] {
+    set name [get_full_name $start]
+    set port [get_ports -quiet $name]
+    if {$port eq "" || [get_property $port direction] ne "input"} {
+      continue
+    }
+    set others [lmap end [get_fanout -from $port -endpoints_only -flat] {
+      if {[dict exists $cut [get_full_name $end]]} { continue }
+      get_full_name $end
+    }]
+    if {[llength $others]} {
+      puts "handoff model: $name keeps its arcs, since it also reaches [llength $others] endpoints outside the false path, such as [lindex $others 0]"
+      continue
+    }
+    set_false_path -from $port
+    lappend carried $name
+  }
+  puts "handoff model: a false path through [llength $pins] pins carried to [llength $carried] input ports: [join $carried { }]"
+}
 
 # Write the model, then mark it as an estimate
 write_timing_model -library_name trace_router_$corner -cell_name trace_router $out_file.body
