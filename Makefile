@@ -92,6 +92,13 @@ ci-grade-flow:
 test-smoke:
 	$(call unit_test,trace_router_smoke)
 
+# Set writes to the set being routed, whole and with an early pkt_in_tlast
+# This is a listed miss: the short write gets ERR_LENGTH but the set keeps
+# its written mark. It stays out of make test, which CI runs.
+.PHONY: test-busy-write
+test-busy-write:
+	$(call unit_test,busy_write)
+
 # Bench runs at ENGINES = 1, 3 and 4, at CHECK_PERIOD_NS when it is given
 .PHONY: test-engines
 test-engines:
@@ -125,7 +132,7 @@ layouts:
 	@$(MAKE) --no-print-directory tile-layout
 	@$(MAKE) --no-print-directory top-layout
 
-own-checks: checks checks-test flat-timing flat-timing-test bist-gate bist-gate-test tile-feeds tile-ir-feeds
+own-checks: checks checks-test flat-timing flat-timing-test bist-gate bist-gate-test tile-feeds tile-ir-feeds test-busy-write
 
 # Checks and views of the ECO top
 SIGNOFF_ECO_VARIABLES = TOP_FINAL_NETLIST=$(ECO_BUILD)/final.v TOP_FINAL_DEF=$(ECO_BUILD)/final.def \
