@@ -258,6 +258,18 @@ within two ``clk_core`` cycles of its end, requests no run.
 With ``test_mode`` high, ``rst_n`` bypasses the synchronizer and reaches the
 registers directly.
 
+Known deviation
+---------------
+
+A set write with an early ``pkt_in_tlast`` that names the set being routed
+gets ERR_LENGTH, as specified, but the set keeps its written mark, where
+the interface specification leaves it unwritten (record 019).
+Both releases behave this way, and the set's data is not changed.
+By the RTL, a late ``pkt_in_tlast`` and a set being checked take the same
+path, though no test has run those cases.
+Until it is fixed, treat a set whose write got ERR_LENGTH as unwritten and
+write it again before you select it.
+
 Test
 ----
 
@@ -412,7 +424,9 @@ of its corner and nothing else of the block, and its worst port paths must
 agree with sign-off's within 3 ps.
 Where sign-off's worst path of a check lies inside the block, the model can't
 show it, and its own worst port path must then be no worse.
-The results on the layouts of release 1.1 (record 015) were:
+The results on the layouts of release 1.1 (record 015, and the same figures
+in record 019, after the false path at the tiles' ``scan_in`` pins was
+carried into the models) were:
 
 =====================================  ======================================================================
 Read-back                              Result
@@ -456,10 +470,12 @@ The following were not checked:
 * The timing models cover functional mode only. Shift and mbist were read
   back with the netlist and SPEF alone.
 * The timing model leaves out the top's exceptions that use ``-through`` or
-  ``-to``, so its arcs on those paths may be tighter than sign-off's. Its
-  read-back also leaves out the SDC lines that name the block's pins or
-  cells (the SRAM derate and the false path through the tiles' ``scan_in``
-  pins).
+  ``-to``, so its arcs on those paths may be tighter than sign-off's. The
+  one false path that runs only through pins, at the tiles' ``scan_in``
+  pins in functional mode, is carried to the top's ``scan_in`` ports,
+  since each of them reaches only its tile's pin. The read-back leaves out
+  the SDC lines that name the block's pins or cells (the SRAM derate and
+  that false path).
 * The ``_pg.v`` netlists leave out the fill and tap cells, which have no
   signal pin, so their supply pins were not read back. Sign-off's grid
   check found every supply pin of the final layout on its net.
@@ -533,13 +549,10 @@ taps.
 The other budgets (``proc_data``, ``trace_lane``, ``trace_step``, JTAG and
 scan) are met as in the release.
 
-The grade's top model has the same limits as the release's, and one more
-shows at the grade's margins.
-Because the model leaves out the false path through the tiles' ``scan_in``
-pins in functional mode, the SS model reads the scan hop from ``scan_in``
-into ``u_tile_0`` as a functional path, with -52.5 ps of setup at
-``scan_in[5]`` against sign-off's worst of 3.4 ps, and its read-back
-against sign-off fails (record 018). The TT and FF models pass their
-read-backs.
-Apply the false path through the tiles' ``scan_in`` pins in your own
-functional constraints.
+The grade's top models have the same limits as the release's.
+Their worst port paths agree with sign-off's within 0.5 ps, except hold
+at TT, where the model reads 18.9 ps against sign-off's 21.2 ps, and hold
+at FF, whose worst path at sign-off lies inside the top (record 019).
+In functional mode the top's ``scan_in`` ports have no timing arcs,
+because the only paths from them end at the tiles' ``scan_in`` pins, which
+functional mode drops.

@@ -28,12 +28,15 @@ record of each run that decided something.
 Release 1.2 is the router built again for a `clk_core` of 0.833 ns, with
 the same RTL, ports, pin positions, outlines, bump grid, SRAM sites and
 cycle-for-cycle behaviour (the [speed grade specification](doc/speed_grade.rst)).
-It is commit `e04b198`, and both grade levels are signed off: a clean
-clone of `e04b198` placed beside the lock ran `make signoff-1200` with
-`--record` and gave SIGNOFF PASS for `trace_tile_1200` and
-`trace_router_1200` (record 018). Later commits change documents, run
-records, the recorded figures, the open list, and comments in two build
-files (the ECO plan's script and the tool settings).
+It is commit `6675bef`, and both grade levels are signed off: a clean clone
+of `6675bef` placed beside the lock ran `make signoff-1200`, which builds
+the grade to GDS and signs it off with `--release`, and gave SIGNOFF PASS
+for `trace_tile_1200` and `trace_router_1200` with their goals met
+(record 019). The figures that sign-off's record check compares were
+written by the `--record` run of record 018, whose layouts the release run
+rebuilt byte for byte. Later commits add a directed test of a set-write
+miss that the grade shares with release 1.1 (listed below), the run
+record and documents.
 
 The grade's top closes by a threshold-voltage ECO on its routed database
 (record 018): the clock spine that every register and tile pin shares goes
@@ -45,16 +48,17 @@ inputs 34.9 ps short at SS (record 016).
 
 | Level | Sign-off | Run |
 |---|---|---|
-| `trace_tile_1200` | SIGNOFF PASS (27 checks passed, 7 not applicable) | clean-clone `make signoff-1200` with `--record`, records 017 and 018 |
-| `trace_router_1200` | SIGNOFF PASS (29 checks passed, 5 not applicable), goals met | clean-clone `make signoff-1200` with `--record`, record 018 |
+| `trace_tile_1200` | SIGNOFF PASS with `--release` (28 checks passed, 6 not applicable) | clean-clone `make signoff-1200` of `6675bef`, record 019 |
+| `trace_router_1200` | SIGNOFF PASS with `--release` (30 checks passed, 4 not applicable), goals met | clean-clone `make signoff-1200` of `6675bef`, record 019 |
 
-`--record` writes the figures that sign-off's record check compares
-later; a run with `--record` does not compare them (record 018). Every own
-check of that run passed except the top's SS timing model read-back,
-listed below.
+Every own check of that run passed, the hand-off views' read-backs
+included (record 019). From `68a1870` on, the own checks also run
+`make test-busy-write`, which fails on the listed set-write miss, so
+`make signoff-1200` and `make signoff` then end with their own checks
+failed.
 
 Targets of the grade against measured results, from the clean-clone
-`make signoff-1200` of `e04b198` (record 018) unless the row names
+`make signoff-1200` of `6675bef` (record 019) unless the row names
 another run:
 
 | Target | Limit | Measured | Run |
@@ -76,29 +80,39 @@ another run:
 | Done-crossing resets | each kind in each of the first three TCK cycles | core and TAP resets in cycles 1, 2 and 3 | `make crossing-cycles GRADE=1200 CHECK_PERIOD_NS=0.833` |
 | Cells | tile 26,000, top 15,000 (estimates) | tile 8,124, top 30,872 (synthesized) | sign-off size check |
 
-Open items and known weaknesses of the grade:
+Open items and known weaknesses of the grade, which release 1.1 shares
+where it says so:
 
-* The top's SS timing model reads -52.5 ps at `scan_in[5]`, where
-  sign-off reads 3.4 ps, because the model leaves out the functional-mode
-  false path through the tiles' `scan_in` pins; its read-back fails and
-  stands in [signoff/pending](signoff/pending). The TT and FF models pass.
+* A set write with an early `pkt_in_tlast` that names the set being routed
+  gets ERR_LENGTH but keeps the set's written mark, where the interface
+  specification leaves the set unwritten. `make test-busy-write` fails on
+  it, and so does the locked bench's `traffic` test at seed 1 and 0.833 ns
+  (written map `0x000000fe` against `0x000000be`), which is not one of the
+  grade's sign-off runs. The RTL is release 1.1's, so both releases behave
+  this way. It was not changed, because the grade must stay cycle for
+  cycle the same as release 1.1, and a fix belongs to both releases
+  (record 019, and [signoff/pending](signoff/pending)).
+* Three mutants survive the top's sign-off in both releases (the grade's
+  and release 1.1's ECO top, record 019):
+  `rtl/probe_store.sv:102` (`!read_any[m]` stuck at 1),
+  `rtl/trace_tile.sv:116` (a tile reset stuck at 0 in one switch's active
+  setting) and `rtl/route_engine.sv:964` (`send_left == 3'd0` inverted).
+  Six other seeds of seven bench tests caught none of them, and no better
+  test has been written (record 019).
 * The packet inputs keep 3.4 ps of setup at SS. The ECO's own target of
   6 ps was not reached: 73 further swaps would each have taken hold at FF
   or TT under its 13 ps target (record 018).
-* The clean-clone run used `--record`. On its build the grade tile then
-  passed with `--release` (28 passed); the top's `--release` run was
-  stopped before its drc, mutants, constraint audit, goals and record
-  checks reported, every earlier check passing, and is still to be made
-  (record 018).
-* The grade top's GDS was built once in record 018; its byte-for-byte
-  rebuild was not checked there. The grade tile's GDS rebuilt byte for
-  byte.
 * The tile's worst feed pattern keeps 0.022 points of drop (0.778% against
   0.8%).
 * The grade's top draws 140.7 mW at the peak window against release 1.1's
   123.9 mW, mostly the tiles (6.23 mW each) and the SRAMs' scaled figures.
 * Without `+period_ns`, the four-state reset check runs its clock at
   944 ps, as it always has for release 1.1, and not at 943 ps.
+
+Every file that the grade's layouts write, the GDS of both levels
+included, rebuilt byte for byte between the clean clones of records 018
+and 019. In release 1.1 the DEF and netlists rebuild byte for byte, while
+each GDS carries its write time.
 
 ### Release 1.1
 
@@ -111,16 +125,19 @@ both levels of 1.0 byte for byte, applied the ECO, passed the release
 sign-off of the tile and of the ECO top and every own check, and wrote the
 ECO's hand-off views in 169 minutes (record 015). Commits after `327644d`
 add the 1.2 GHz grade. They leave 1.1's RTL, constraints and settings as
-they were, and clean clones of `fbf9c33` and of `2d39871` beside the lock
-rebuilt 1.1's DEF and netlists byte for byte (`make layouts`,
-`make top-eco`, records 017 and 018). Each GDS of 1.1 carries its write time, so only its DEF and
-netlists rebuild byte for byte. The grade's GDS is written without time
-stamps, and its tile's GDS rebuilt byte for byte in that clone.
+they were, and clean clones of `fbf9c33`, `2d39871` and `68a1870` beside
+the lock rebuilt 1.1's DEF and netlists byte for byte (`make layouts`,
+`make top-eco`, records 017 to 019). Each GDS of 1.1 carries its write
+time, so only its DEF and netlists rebuild byte for byte. The hand-off
+timing models of the top now carry its functional false path at the
+tiles' `scan_in` pins to the `scan_in` ports, so they have no arcs there;
+their worst port paths are unchanged (record 019). Release 1.1 shares the
+set-write miss and the three mutant survivors listed under release 1.2.
 
 | Level | Sign-off | Run |
 |---|---|---|
-| `trace_tile` | SIGNOFF PASS (28 checks passed, 6 not applicable) | `--release`, in the working checkout and in the clean-clone `make signoff` of `327644d`, record 015; again with `--release` in clean clones of `fbf9c33` and `2d39871`, records 017 and 018 |
-| `trace_router_eco`, the ECO top | SIGNOFF PASS (31 checks passed, 3 not applicable), frozen and goals passing | `--release` in the clean-clone `make signoff` of `327644d`; a whole run with `--record` in the working checkout (30 passed, record not compared), record 015; again with `--release` in clean clones of `fbf9c33` and `2d39871`, records 017 and 018 |
+| `trace_tile` | SIGNOFF PASS (28 checks passed, 6 not applicable) | `--release`, in the working checkout and in the clean-clone `make signoff` of `327644d`, record 015; again with `--release` in clean clones of `fbf9c33`, `2d39871` and `68a1870`, records 017 to 019 |
+| `trace_router_eco`, the ECO top | SIGNOFF PASS (31 checks passed, 3 not applicable), frozen and goals passing | `--release` in the clean-clone `make signoff` of `327644d`; a whole run with `--record` in the working checkout (30 passed, record not compared), record 015; again with `--release` in clean clones of `fbf9c33`, `2d39871` and `68a1870`, records 017 to 019 |
 | `trace_router`, release 1.0's top | SIGNOFF PASS (30 passed, 4 not applicable) | release run at `762e128`, record 014; again with `--release` on the 1.0 database in the working checkout at `327644d`, with its configuration split into the part shared with the ECO's and its own files, record 015 |
 
 `make signoff` rebuilds release 1.0 (`make layouts`), applies the ECO
