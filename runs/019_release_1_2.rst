@@ -190,8 +190,38 @@ CI runs. The RTL was not changed. It is release 1.1's, which behaves the
 same, and the grade must stay cycle for cycle the same as release 1.1, so
 a fix belongs to both releases at once. The miss stands in the open list.
 
-No better test for the three survivors was written, and they stay listed
-as open in the README.
+Each survivor was then read against the RTL and tried on a copy of the
+RTL with the change made by hand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Finding
+   * - 0, ``!read_any[m]`` stuck at 1
+     - Both engines would be granted one SRAM in the same cycle. With two
+       engines, engine *e* routes tiles 4\ *e* to 4\ *e* + 3 and reads
+       only SRAM *e*, which holds those tiles' parts, so no request
+       collides. ``tests/engines/run.sh`` at ``ENGINES`` = 4 on the changed
+       copy failed 4 of its 5 runs (``lanes of step 9019 ... 132 of 512
+       differ``), and passed all 5 at ``ENGINES`` = 2. ``make test-engines``
+       is that better test, but sign-off draws its mutants at the default
+       of two engines.
+   * - 93, ``send_left == 3'd0`` inverted
+     - ``route_done`` would rise on the first cycle in ``ROUTE_END``, where
+       ``send_left`` is still 5 or 6. ``route_ctrl`` completes a route only
+       when every engine is done and every settings word is granted and
+       delivered, so only engine 0's return to idle comes a few cycles
+       early. The smoke test on a copy with the change in every engine
+       passed, with the same 8,588 route cycles. By this reading no test
+       can see it. That was not proved.
+   * - 30, a tile reset stuck at 0 in one switch's active setting
+     - Switch 101 of stage 5 in tile 5 would stay straight after every swap.
+       In the reference model, 58 of 300 random tile permutations set that
+       switch, and in 3 of them a live lane depends on it, so random sets
+       seldom reach it. No directed case was written.
+
+The three stay listed as open in the README.
 
 Continuous integration
 ----------------------
@@ -228,4 +258,5 @@ What was not run
 
 * The late-``pkt_in_tlast`` case of the set-write miss, and the same case
   during a check rather than a route, were read from the RTL and not run.
-* No directed test was written for the three mutant survivors.
+* No directed case was written for survivor 30, and survivor 93 was read,
+  not proved, to be unobservable.

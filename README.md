@@ -97,8 +97,11 @@ where it says so:
   `rtl/probe_store.sv:102` (`!read_any[m]` stuck at 1),
   `rtl/trace_tile.sv:116` (a tile reset stuck at 0 in one switch's active
   setting) and `rtl/route_engine.sv:964` (`send_left == 3'd0` inverted).
-  Six other seeds of seven bench tests caught none of them, and no better
-  test has been written (record 019).
+  With two engines no two store reads collide, and `make test-engines`
+  catches the first at four engines. By the RTL the last only returns an
+  engine to idle early, since a route completes on its delivered words.
+  The switch setting matters for a live lane in about 1% of random tile
+  permutations, and no directed case has been written (record 019).
 * The packet inputs keep 3.4 ps of setup at SS. The ECO's own target of
   6 ps was not reached: 73 further swaps would each have taken hold at FF
   or TT under its 13 ps target (record 018).
