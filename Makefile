@@ -89,8 +89,11 @@ ci-release-flow:
 ci-grade-flow:
 	@$(MAKE) --no-print-directory GRADE=1200 tile-flow
 
+# The second case crosses switch 101 of stage 5 in every tile where a lane
+# depends on it, which random sets seldom do
 test-smoke:
 	$(call unit_test,trace_router_smoke)
+	$(call unit_test,trace_router_smoke,+case=stage5_switch101)
 
 # Set writes to the set being routed, whole and with an early pkt_in_tlast
 # This is a listed miss: the short write gets ERR_LENGTH but the set keeps

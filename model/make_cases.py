@@ -53,6 +53,23 @@ def with_repeats(seed, copies):
     return entries
 
 
+def switch_observed(stage, switch, seed):
+    # Draw tile sets until one crosses the switch and a lane depends on it,
+    # and give every tile that set
+    rng = random.Random(seed)
+    while True:
+        entries = rng.sample(range(model.PORTS), model.LANES)
+        route = model.TileRoute(entries)
+        if not route.settings[stage][switch]:
+            continue
+        straight = [row[:] for row in route.settings]
+        straight[stage][switch] = 0
+        inputs = list(range(model.PORTS))
+        crossed = model.apply_network(route.settings, inputs)[:model.LANES]
+        if model.apply_network(straight, inputs)[:model.LANES] != crossed:
+            return entries * model.TILES
+
+
 def build_cases():
     return [
         ("identity", uniform(lambda k: k)),
@@ -68,6 +85,7 @@ def build_cases():
         ("repeat_tile2", with_repeats(12, [(2, 9, 41)])),
         ("repeat_tile7", with_repeats(17, [(7, 5, 50), (7, 20, 30)])),
         ("repeat_tiles_3_6", with_repeats(36, [(3, 60, 61), (6, 0, 63)])),
+        ("stage5_switch101", switch_observed(5, 101, 51)),
     ]
 
 

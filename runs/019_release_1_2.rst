@@ -219,7 +219,12 @@ RTL with the change made by hand:
      - Switch 101 of stage 5 in tile 5 would stay straight after every swap.
        In the reference model, 58 of 300 random tile permutations set that
        switch, and in 3 of them a live lane depends on it, so random sets
-       seldom reach it. No directed case was written.
+       seldom reach it. The new case ``stage5_switch101`` gives every tile a
+       set that crosses it with a lane depending on it, and the smoke test
+       now also runs that case (``make test-smoke``). On a copy with the
+       switch held straight in every tile, the smoke test failed with that
+       case (``step 8777 is not routed by the new set``) and passed with
+       ``random1``.
 
 The three stay listed as open in the README.
 
@@ -258,5 +263,7 @@ What was not run
 
 * The late-``pkt_in_tlast`` case of the set-write miss, and the same case
   during a check rather than a route, were read from the RTL and not run.
-* No directed case was written for survivor 30, and survivor 93 was read,
-  not proved, to be unobservable.
+* Survivor 93 was read, not proved, to be unobservable. The new smoke case
+  was tried on a copy with the switch held straight in every tile, not in
+  tile 5 alone as sign-off's mutant is, and sign-off's draw, which counts
+  only the locked bench, still reports all three as survivors.

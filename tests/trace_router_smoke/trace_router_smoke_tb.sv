@@ -6,7 +6,6 @@ module trace_router_smoke_tb;
 
   localparam int ENGINES = 2;
   localparam string CASE_DIR = "tests/cases/";
-  localparam string CASE = "random1";
   localparam int SET_NUMBER = 3;
 
   localparam logic [7:0] OP_SET_WRITE = 8'h01;
@@ -177,9 +176,13 @@ module trace_router_smoke_tb;
     logic [63:0] beats [3];
     int          ready_cycles;
     int          swap_tag;
+    string       case_name;
 
-    $readmemh({CASE_DIR, CASE, ".set.hex"}, set_entries);
-    $readmemh({CASE_DIR, CASE, ".beats.hex"}, set_beats);
+    // Take the case from +case=NAME, random1 unless given
+    if (!$value$plusargs("case=%s", case_name))
+      case_name = "random1";
+    $readmemh({CASE_DIR, case_name, ".set.hex"}, set_entries);
+    $readmemh({CASE_DIR, case_name, ".beats.hex"}, set_beats);
 
     // Reset both domains, with a status header waiting on the port
     $display("smoke: reset");
@@ -225,7 +228,7 @@ module trace_router_smoke_tb;
     expect_reply(OP_SWAP, 8'h24, ERR_NO_ROUTE, 1, beats);
 
     // Write, select and swap
-    $display("smoke: set write of %s to set %0d", CASE, SET_NUMBER);
+    $display("smoke: set write of %s to set %0d", case_name, SET_NUMBER);
     send_beat(header(OP_SET_WRITE, 8'h31, SET_NUMBER), 1'b0);
     for (int d = 0; d < 64; d++) begin
       send_beat(set_beats[d], d == 63);

@@ -101,7 +101,9 @@ where it says so:
   catches the first at four engines. By the RTL the last only returns an
   engine to idle early, since a route completes on its delivered words.
   The switch setting matters for a live lane in about 1% of random tile
-  permutations, and no directed case has been written (record 019).
+  permutations, and `make test-smoke` now runs a case that crosses it in
+  every tile. Sign-off counts only the locked bench, so it still reports
+  all three (record 019).
 * The packet inputs keep 3.4 ps of setup at SS. The ECO's own target of
   6 ps was not reached: 73 further swaps would each have taken hold at FF
   or TT under its 13 ps target (record 018).
