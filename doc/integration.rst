@@ -261,12 +261,12 @@ registers directly.
 Known deviation
 ---------------
 
-A set write with an early ``pkt_in_tlast`` that names the set being routed
-gets ERR_LENGTH, as specified, but the set keeps its written mark, where
-the interface specification leaves it unwritten (record 019).
+A set write with an early or late ``pkt_in_tlast`` that names the set
+being routed gets ERR_LENGTH, as specified, but the set keeps its written
+mark, where the interface specification leaves it unwritten (record 019).
 Both releases behave this way, and the set's data is not changed.
-By the RTL, a late ``pkt_in_tlast`` and a set being checked take the same
-path, though no test has run those cases.
+A set being checked never meets a set write, because the command port
+takes no command until the select's reply, which comes when the check ends.
 Until it is fixed, treat a set whose write got ERR_LENGTH as unwritten and
 write it again before you select it.
 

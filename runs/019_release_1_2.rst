@@ -184,8 +184,10 @@ ERR_LENGTH for the wrong length without clearing the mark.
 
 ``tests/busy_write`` runs the case directly (``make test-busy-write``): a
 whole write to the routed set gets ERR_SET_BUSY and keeps the mark, which
-passes, and a five-beat write gets ERR_LENGTH and keeps the mark, which
-fails. It is one of the own checks, and stays out of ``make test``, which
+passes, and writes of five and of 66 data beats, each during a route of
+its own, get ERR_LENGTH and keep the mark, which fails twice. A set being
+checked never meets a set write, because the command port takes no command
+until the select's reply, which comes when the check ends. It is one of the own checks, and stays out of ``make test``, which
 CI runs. The RTL was not changed. It is release 1.1's, which behaves the
 same, and the grade must stay cycle for cycle the same as release 1.1, so
 a fix belongs to both releases at once. The miss stands in the open list.
@@ -261,8 +263,6 @@ was run as a whole on those commits.
 What was not run
 ----------------
 
-* The late-``pkt_in_tlast`` case of the set-write miss, and the same case
-  during a check rather than a route, were read from the RTL and not run.
 * Survivor 93 was read, not proved, to be unobservable. The new smoke case
   was tried on a copy with the switch held straight in every tile, not in
   tile 5 alone as sign-off's mutant is, and sign-off's draw, which counts

@@ -190,7 +190,27 @@ module busy_write_tb;
     for (int d = 0; d < 5; d++)
       send_beat(set_beats[d], d == 4);
     expect_reply(OP_SET_WRITE, 8'h51, ERR_LENGTH, 1, beats);
-    check_status(8'h52, 2, 1'b0, "after ERR_LENGTH");
+    check_status(8'h52, 2, 1'b0, "after the early pkt_in_tlast");
+
+    // Finish the route, then write the set again and route it once more
+    $display("busy write: swap, set write and select again");
+    send_beat(header(OP_SWAP, 8'h61, 0), 1'b1);
+    expect_reply(OP_SWAP, 8'h61, OK, 1, beats);
+    send_beat(header(OP_SET_WRITE, 8'h62, SET_NUMBER), 1'b0);
+    for (int d = 0; d < 64; d++)
+      send_beat(set_beats[d], d == 63);
+    expect_reply(OP_SET_WRITE, 8'h62, OK, 1, beats);
+    send_beat(header(OP_SELECT, 8'h63, SET_NUMBER), 1'b1);
+    expect_reply(OP_SELECT, 8'h63, OK, 1, beats);
+    check_status(8'h64, 2, 1'b1, "after the second select");
+
+    // A write with a late pkt_in_tlast gets ERR_LENGTH and leaves the set unwritten
+    $display("busy write: set write of 66 data beats to the routed set");
+    send_beat(header(OP_SET_WRITE, 8'h71, SET_NUMBER), 1'b0);
+    for (int d = 0; d < 66; d++)
+      send_beat(set_beats[d % 64], d == 65);
+    expect_reply(OP_SET_WRITE, 8'h71, ERR_LENGTH, 1, beats);
+    check_status(8'h72, 2, 1'b0, "after the late pkt_in_tlast");
 
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -83,10 +83,10 @@ another run:
 Open items and known weaknesses of the grade, which release 1.1 shares
 where it says so:
 
-* A set write with an early `pkt_in_tlast` that names the set being routed
-  gets ERR_LENGTH but keeps the set's written mark, where the interface
-  specification leaves the set unwritten. `make test-busy-write` fails on
-  it, and so does the locked bench's `traffic` test at seed 1 and 0.833 ns
+* A set write with an early or late `pkt_in_tlast` that names the set
+  being routed gets ERR_LENGTH but keeps the set's written mark, where the
+  interface specification leaves the set unwritten. `make test-busy-write`
+  fails on both, and so does the locked bench's `traffic` test at seed 1 and 0.833 ns
   (written map `0x000000fe` against `0x000000be`), which is not one of the
   grade's sign-off runs. The RTL is release 1.1's, so both releases behave
   this way. It was not changed, because the grade must stay cycle for
