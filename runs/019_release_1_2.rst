@@ -154,8 +154,9 @@ period:
    handoff: 35 views in build/handoff_1200, every read-back passed
 
 The planted faults of the scan, BIST, reset, layout-target, flat-timing and
-done-crossing checks were each found. The hand-off views equal those of
-the scratch run above, byte for byte.
+done-crossing checks were each found. The top's three models, its
+abstract and its GDS, and the tile's GDS, are byte for byte those of the
+scratch run above.
 
 A set-write miss
 ----------------
@@ -187,8 +188,9 @@ whole write to the routed set gets ERR_SET_BUSY and keeps the mark, which
 passes, and writes of five and of 66 data beats, each during a route of
 its own, get ERR_LENGTH and keep the mark, which fails twice. A set being
 checked never meets a set write, because the command port takes no command
-until the select's reply, which comes when the check ends. It is one of the own checks, and stays out of ``make test``, which
-CI runs. The RTL was not changed. It is release 1.1's, which behaves the
+until the select's reply, which comes when the check ends.
+``make test-busy-write`` is one of the own checks, and stays out of
+``make test``, which CI runs. The RTL was not changed. It is release 1.1's, which behaves the
 same, and the grade must stay cycle for cycle the same as release 1.1, so
 a fix belongs to both releases at once. The miss stands in the open list.
 

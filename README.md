@@ -214,7 +214,9 @@ release 1.1 are known and left as they are:
 * The integration notes list what the views' read-back did not check
   (an arc-by-arc comparison of the models, shift and mbist models, DRC and
   LVS of the copied GDS, the fill and tap cells' supplies in the
-  netlists, and the top model's missing `-through` and `-to` exceptions).
+  netlists, and the top model's missing `-through` and `-to` exceptions,
+  apart from the functional false path at the tiles' `scan_in` pins,
+  which is carried to the `scan_in` ports).
 * The layout tool's timer differs from sign-off's by 10 to 50 ps on
   output ports with a reference-pin delay and on some multi-input arcs
   (see [tools/README.rst](tools/README.rst)). The ten-worst lists, the
@@ -267,7 +269,8 @@ tile's drop at each pattern of the top's feed points, as sign-off runs),
 `make ir-maps` (the picture below and
 [its tile twin](doc/images/trace_tile_ir.png)) and `make worst-endpoints`
 (the ten worst endpoints of each group at each level, on sign-off's
-parasitics). `make checks-test` and `make flat-timing-test` must see the
+parasitics), and `make test-busy-write` (set writes to the set being
+routed, which fails on the listed set-write miss). `make checks-test` and `make flat-timing-test` must see the
 checks fail on planted faults. `make signoff` judges the release bars
 (`signoff run --release`, nothing open); `make signoff SIGNOFF_RELEASE=`
 accepts the misses that signoff/pending lists.
