@@ -230,7 +230,18 @@ RTL with the change made by hand:
        case (``step 8777 is not routed by the new set``) and passed with
        ``random1``.
 
-The three stay listed as open in the README.
+The tile's sign-off, in both releases, reports three survivors of its
+own, each in one switch: the centre switch 44 held straight
+(``rtl/trace_tile.sv:130``), the shadow of switch 106 of stage 6 stuck at 0
+(line 111), and ``stage_in[1281]`` stuck at 1 in the first multiplexer of
+switch 0 of stage 5 (line 127). The tile's unit test (``make test-tile``),
+which routes random settings words through every switch, failed on a copy
+with each of them made by hand (366, 461 and 553 of about 5,300 lane
+checks), and on a copy with survivor 30's switch held straight (455). It
+passes on the RTL. Sign-off's tile draw counts only the locked bench,
+whose routed sets reach single deep switches seldom.
+
+All six stay listed in the README.
 
 Continuous integration
 ----------------------

@@ -102,8 +102,10 @@ where it says so:
   engine to idle early, since a route completes on its delivered words.
   The switch setting matters for a live lane in about 1% of random tile
   permutations, and `make test-smoke` now runs a case that crosses it in
-  every tile. Sign-off counts only the locked bench, so it still reports
-  all three (record 019).
+  every tile. The tile's sign-off reports three survivors of its own, each
+  in one switch, which `make test-tile` catches on hand-made copies, as it
+  does the top's switch survivor. Sign-off counts only the locked bench,
+  so it still reports all six (record 019).
 * The packet inputs keep 3.4 ps of setup at SS. The ECO's own target of
   6 ps was not reached: 73 further swaps would each have taken hold at FF
   or TT under its 13 ps target (record 018).
