@@ -246,8 +246,9 @@ All six stay listed in the README.
 Continuous integration
 ----------------------
 
-``.ci/run`` on a clean clone of ``68a1870`` with an empty home folder
-passed in 12 minutes.
+``.ci/run`` on clean clones with an empty home folder passed on
+``68a1870`` in 12 minutes, on ``68c297e`` in 9.5 and on ``fc67381``, with
+the smoke test's second case, in 12.4.
 
 Release 1.1
 -----------
@@ -258,7 +259,9 @@ top's DEF and netlists at every stage that writes them, and both
 synthesized netlists (17 files), are byte for byte those of record 015's
 release run. The open list, which release 1.1's sign-off reads, had
 changed since record 018, so both release levels were signed off again
-with ``--release`` in that clone:
+with ``--release`` in that clone. The open row's text changed once more
+after it, so a second clean clone, of ``b3d3fac``, did the same again in
+70 minutes, with the same 17 files byte for byte and the same results:
 
 .. code-block:: text
 
@@ -267,7 +270,7 @@ with ``--release`` in that clone:
    SIGNOFF PASS trace_router_eco: 31 passed; not applicable: antenna,
      rebuilt, faults
 
-The own checks of release 1.1 were not run again in that clone.
+The own checks of release 1.1 were not run again in those clones.
 ``test-busy-write`` is now one of the own checks of both releases and
 fails, so ``make signoff`` and ``make signoff-1200`` on commits after
 ``68a1870`` end with their own checks failed on that listed miss. Neither

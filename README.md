@@ -132,7 +132,7 @@ both levels of 1.0 byte for byte, applied the ECO, passed the release
 sign-off of the tile and of the ECO top and every own check, and wrote the
 ECO's hand-off views in 169 minutes (record 015). Commits after `327644d`
 add the 1.2 GHz grade. They leave 1.1's RTL, constraints and settings as
-they were, and clean clones of `fbf9c33`, `2d39871` and `68a1870` beside
+they were, and clean clones of `fbf9c33`, `2d39871`, `68a1870` and `b3d3fac` beside
 the lock rebuilt 1.1's DEF and netlists byte for byte (`make layouts`,
 `make top-eco`, records 017 to 019). Each GDS of 1.1 carries its write
 time, so only its DEF and netlists rebuild byte for byte. The hand-off
@@ -143,8 +143,8 @@ set-write miss and the three mutant survivors listed under release 1.2.
 
 | Level | Sign-off | Run |
 |---|---|---|
-| `trace_tile` | SIGNOFF PASS (28 checks passed, 6 not applicable) | `--release`, in the working checkout and in the clean-clone `make signoff` of `327644d`, record 015; again with `--release` in clean clones of `fbf9c33`, `2d39871` and `68a1870`, records 017 to 019 |
-| `trace_router_eco`, the ECO top | SIGNOFF PASS (31 checks passed, 3 not applicable), frozen and goals passing | `--release` in the clean-clone `make signoff` of `327644d`; a whole run with `--record` in the working checkout (30 passed, record not compared), record 015; again with `--release` in clean clones of `fbf9c33`, `2d39871` and `68a1870`, records 017 to 019 |
+| `trace_tile` | SIGNOFF PASS (28 checks passed, 6 not applicable) | `--release`, in the working checkout and in the clean-clone `make signoff` of `327644d`, record 015; again with `--release` in clean clones of `fbf9c33`, `2d39871`, `68a1870` and `b3d3fac`, records 017 to 019 |
+| `trace_router_eco`, the ECO top | SIGNOFF PASS (31 checks passed, 3 not applicable), frozen and goals passing | `--release` in the clean-clone `make signoff` of `327644d`; a whole run with `--record` in the working checkout (30 passed, record not compared), record 015; again with `--release` in clean clones of `fbf9c33`, `2d39871`, `68a1870` and `b3d3fac`, records 017 to 019 |
 | `trace_router`, release 1.0's top | SIGNOFF PASS (30 passed, 4 not applicable) | release run at `762e128`, record 014; again with `--release` on the 1.0 database in the working checkout at `327644d`, with its configuration split into the part shared with the ECO's and its own files, record 015 |
 
 `make signoff` rebuilds release 1.0 (`make layouts`), applies the ECO
