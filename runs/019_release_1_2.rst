@@ -243,6 +243,16 @@ whose routed sets reach single deep switches seldom.
 
 All six stay listed in the README.
 
+Both grade levels were signed off again with ``--release`` on that
+clone's build at ``b3d3fac``, whose open list holds the set-write row:
+
+.. code-block:: text
+
+   SIGNOFF PASS trace_tile_1200: 28 passed; not applicable: frozen, macros,
+     antenna, rebuilt, levels, faults
+   SIGNOFF PASS trace_router_1200: 30 passed; not applicable: frozen,
+     antenna, rebuilt, faults
+
 Continuous integration
 ----------------------
 

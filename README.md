@@ -35,8 +35,10 @@ for `trace_tile_1200` and `trace_router_1200` with their goals met
 (record 019). The figures that sign-off's record check compares were
 written by the `--record` run of record 018, whose layouts the release run
 rebuilt byte for byte. Later commits add a directed test of a set-write
-miss that the grade shares with release 1.1 (listed below), the run
-record and documents.
+miss that the grade shares with release 1.1 (listed below), a smoke-test
+case, the run record and documents. Both grade levels passed with
+`--release` again on that build at `b3d3fac`, with the miss in the open
+list.
 
 The grade's top closes by a threshold-voltage ECO on its routed database
 (record 018): the clock spine that every register and tile pin shares goes
