@@ -215,10 +215,15 @@ RTL with the change made by hand:
      - ``route_done`` would rise on the first cycle in ``ROUTE_END``, where
        ``send_left`` is still 5 or 6. ``route_ctrl`` completes a route only
        when every engine is done and every settings word is granted and
-       delivered, so only engine 0's return to idle comes a few cycles
-       early. The smoke test on a copy with the change in every engine
-       passed, with the same 8,588 route cycles. By this reading no test
-       can see it. That was not proved.
+       delivered, so at the top only engine 0's return to idle comes a few
+       cycles early. The smoke test on a copy with the change in every
+       engine passed, with the same 8,588 route cycles. The engine's own
+       unit test (``make test-engine``) judges each engine's words four
+       cycles after the last engine's ``route_done``, with grants withheld
+       at random: on a copy with the change, run later, it failed 21 of
+       its checks (first ``engine 0 sends 119 words, 1 missing``), and on
+       the unchanged RTL it passed all 2,476. That test is the better one;
+       the locked bench, which sign-off's draw uses, cannot see the change.
    * - 30, a tile reset stuck at 0 in one switch's active setting
      - Switch 101 of stage 5 in tile 5 would stay straight after every swap.
        In the reference model, 58 of 300 random tile permutations set that
@@ -289,7 +294,8 @@ was run as a whole on those commits.
 What was not run
 ----------------
 
-* Survivor 93 was read, not proved, to be unobservable. The new smoke case
+* Survivor 93 was not proved unobservable at the top; it was read, and the
+  engine's unit test was run on a hand-made copy of it. The new smoke case
   was tried on a copy with the switch held straight in every tile, not in
   tile 5 alone as sign-off's mutant is, and sign-off's draw, which counts
   only the locked bench, still reports all three as survivors.

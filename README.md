@@ -100,8 +100,10 @@ where it says so:
   `rtl/trace_tile.sv:116` (a tile reset stuck at 0 in one switch's active
   setting) and `rtl/route_engine.sv:964` (`send_left == 3'd0` inverted).
   With two engines no two store reads collide, and `make test-engines`
-  catches the first at four engines. By the RTL the last only returns an
-  engine to idle early, since a route completes on its delivered words.
+  catches the first at four engines. The last returns an engine to idle
+  before its last settings words are granted, which the top hides, since a
+  route completes on its delivered words; the engine's unit test
+  (`make test-engine`, which CI runs) fails on a hand-made copy of it.
   The switch setting matters for a live lane in about 1% of random tile
   permutations, and `make test-smoke` now runs a case that crosses it in
   every tile. The tile's sign-off reports three survivors of its own, each
