@@ -296,6 +296,10 @@ What was not run
 
 * Survivor 93 was not proved unobservable at the top; it was read, and the
   engine's unit test was run on a hand-made copy of it. The new smoke case
-  was tried on a copy with the switch held straight in every tile, not in
-  tile 5 alone as sign-off's mutant is, and sign-off's draw, which counts
-  only the locked bench, still reports all three as survivors.
+  was first tried on a copy with the switch held straight in every tile.
+  A later run tried it on a copy with the switch held straight in tile 5
+  alone, as sign-off's mutant is (a second tile module with the change,
+  instantiated as ``u_tile_5``): ``stage5_switch101`` failed with four
+  errors (``step 8777 is not routed by the new set`` to step 8780), and
+  ``random1`` passed. Sign-off's draw, which counts only the locked bench,
+  still reports all three as survivors.
