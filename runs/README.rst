@@ -181,5 +181,16 @@ Area is the cell area with taps, and its share of the core.
      - 0, 0
      - tile 1,961.8 um2, 50.2%; top 6,979.6 um2
 
+   * - 020 release 1.2 at the head, two survivors on copies
+     - grade tile and ECO top GDS, whole sign-off with ``--release`` in a
+       clean clone (PASS); own checks failed only at the listed set-write
+       test
+     - tile 18.1 ps, top 3.4 ps
+     - 0
+     - tile 13.4 ps, top 12.9 ps at FF
+     - 0
+     - 0, 0
+     - tile 1,961.8 um2, 50.2%; top 6,979.6 um2
+
 ``signoff.csv`` holds the figures that sign-off's record check compares
 with later runs. Renew it with ``--record`` after a change that moves them.

@@ -38,7 +38,11 @@ rebuilt byte for byte. Later commits add a directed test of a set-write
 miss that the grade shares with release 1.1 (listed below), a smoke-test
 case, the run record and documents. Both grade levels passed with
 `--release` again on that build at `b3d3fac`, with the miss in the open
-list.
+list. A clean clone of `4896751` ran the whole `make signoff-1200` again:
+both levels gave SIGNOFF PASS with `--release`, every layout file came out
+byte for byte as in record 019, and every own check passed except
+`make test-busy-write`, the listed miss, so the target ended with its own
+checks failed (record 020).
 
 The grade's top closes by a threshold-voltage ECO on its routed database
 (record 018): the clock spine that every register and tile pin shares goes
@@ -50,8 +54,8 @@ inputs 34.9 ps short at SS (record 016).
 
 | Level | Sign-off | Run |
 |---|---|---|
-| `trace_tile_1200` | SIGNOFF PASS with `--release` (28 checks passed, 6 not applicable) | clean-clone `make signoff-1200` of `6675bef`, record 019 |
-| `trace_router_1200` | SIGNOFF PASS with `--release` (30 checks passed, 4 not applicable), goals met | clean-clone `make signoff-1200` of `6675bef`, record 019 |
+| `trace_tile_1200` | SIGNOFF PASS with `--release` (28 checks passed, 6 not applicable) | clean-clone `make signoff-1200` of `6675bef`, record 019; again of `4896751`, record 020 |
+| `trace_router_1200` | SIGNOFF PASS with `--release` (30 checks passed, 4 not applicable), goals met | clean-clone `make signoff-1200` of `6675bef`, record 019; again of `4896751`, record 020 |
 
 Every own check of that run passed, the hand-off views' read-backs
 included (record 019). From `68a1870` on, the own checks also run
@@ -109,7 +113,7 @@ where it says so:
   every tile. The tile's sign-off reports three survivors of its own, each
   in one switch, which `make test-tile` catches on hand-made copies, as it
   does the top's switch survivor. Sign-off counts only the locked bench,
-  so it still reports all six (record 019).
+  so it still reports all six (records 019 and 020).
 * The packet inputs keep 3.4 ps of setup at SS. The ECO's own target of
   6 ps was not reached: 73 further swaps would each have taken hold at FF
   or TT under its 13 ps target (record 018).
