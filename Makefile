@@ -36,7 +36,7 @@ test-spine:
 	$(call unit_test,spine)
 
 # Unit tests of the model and the RTL units
-test: test-model test-engine test-tile test-spine test-bist test-smoke test-rules
+test: test-model test-engine test-tile test-spine test-bist test-smoke test-rules test-busy-write
 
 # Sign-off's checks on the sources of each level: lock, design, bench,
 # coverage and mutants, and at the top the goals that the bench's figures
@@ -95,12 +95,17 @@ test-smoke:
 	$(call unit_test,trace_router_smoke)
 	$(call unit_test,trace_router_smoke,+case=stage5_switch101)
 
-# Set writes to the set being routed, whole and with an early pkt_in_tlast
-# This is a listed miss: the short write gets ERR_LENGTH but the set keeps
-# its written mark. It stays out of make test, which CI runs.
+# Refused set writes at two engine counts and both clock periods
 .PHONY: test-busy-write
 test-busy-write:
-	$(call unit_test,busy_write)
+	@mkdir -p $(BUILD)/tests/busy_write
+	@for engines in 2 4; do for period in 0.943 0.833; do \
+	  echo "== refused set writes at ENGINES = $$engines, $$period ns"; \
+	  log=$(BUILD)/tests/busy_write/engines_$${engines}_$$period.log; \
+	  $(SIM_RUN) -f tests/busy_write/files.f --top busy_write_tb \
+	    $(call SIM_PARAM,ENGINES,$$engines) +period_ns=$$period > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  grep 'checks,' $$log; tail -1 $$log; \
+	done; done
 
 # Bench runs at ENGINES = 1, 3 and 4, at CHECK_PERIOD_NS when it is given
 .PHONY: test-engines

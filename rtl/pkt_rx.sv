@@ -188,7 +188,7 @@ module pkt_rx (
               reply_valid <= 1'b1;
               state <= ST_HEADER;
             end else if (header_last) begin
-              write_end <= (resp_code == CODE_OK);
+              write_end <= 1'b1;
               reply_valid <= 1'b1;
               state <= ST_HEADER;
             end else if (resp_code == CODE_OK) begin
@@ -216,7 +216,7 @@ module pkt_rx (
         end
         default: begin
           if (head_valid && head_last) begin
-            write_end <= discard_write;
+            write_end <= discard_write || (discard_check && (discard_count != 7'd63));
             reply_valid <= 1'b1;
             state <= ST_HEADER;
           end

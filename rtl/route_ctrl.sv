@@ -392,9 +392,7 @@ module route_ctrl #(
 
       if (write_end) begin
         write_open <= 1'b0;
-        if (write_ok) begin
-          written[write_set] <= 1'b1;
-        end
+        written[write_set] <= write_ok;
       end
 
       if (check_complete) begin

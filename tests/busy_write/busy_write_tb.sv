@@ -1,12 +1,11 @@
-// Set writes to the set being routed
+// Refused set writes
 
 `timescale 1ns/1ps
 
 module busy_write_tb;
 
-  localparam int ENGINES = 2;
+  parameter int ENGINES = 2;
   localparam string CASE_DIR = "tests/cases/";
-  localparam string CASE = "random1";
   localparam int SET_NUMBER = 3;
 
   localparam logic [7:0] OP_SET_WRITE = 8'h01;
@@ -15,10 +14,20 @@ module busy_write_tb;
   localparam logic [7:0] OP_STATUS = 8'h04;
 
   localparam logic [7:0] OK = 8'h00;
-  localparam logic [7:0] ERR_OPCODE = 8'h01;
   localparam logic [7:0] ERR_LENGTH = 8'h02;
   localparam logic [7:0] ERR_SET_BUSY = 8'h03;
-  localparam logic [7:0] ERR_UNWRITTEN = 8'h06;
+  localparam logic [7:0] BUSY = 8'h07;
+
+  localparam int STATE_IDLE = 0;
+  localparam int STATE_ROUTING = 2;
+  localparam int STATE_BIST = 5;
+
+  localparam logic [3:0] IR_MBIST_CTRL = 4'h8;
+
+  // Data beats of the wrong-length writes, where 0 puts pkt_in_tlast on the header
+  localparam int ROUTE_SHAPES [3] = '{10, 0, 66};
+  localparam int BIST_SHAPES [3] = '{0, 10, 66};
+  localparam int BIST_SRAMS [3] = '{1, 2, 2 * ENGINES + 1};
 
   logic          clk_core = 1'b0;
   logic          rst_n = 1'b1;
@@ -67,15 +76,34 @@ module busy_write_tb;
     .scan_out       (scan_out)
   );
 
-  always #0.4715 clk_core = ~clk_core;
+  // Core clock period in picoseconds, 0.943 ns unless +period_ns= gives another
+  function automatic int core_period_ps();
+    real period_ns = 0.943;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    return int'(period_ns * 1000.0);
+  endfunction
 
+  initial begin
+    int period_ps;
+    period_ps = core_period_ps();
+    forever begin
+      #((period_ps / 2) * 1ps) clk_core = 1'b1;
+      #((period_ps - period_ps / 2) * 1ps) clk_core = 1'b0;
+    end
+  end
+
+  always #20 tck = ~tck;
+
+  int checks = 0;
   int errors = 0;
-  int cycle = 0;
-  logic [63:0] set_beats [0:63];
+  logic [7:0] tag = 8'h10;
 
-  task automatic fail(input string text);
-    errors++;
-    $error("busy write: %s", text);
+  task automatic check(input bit condition, input string text);
+    checks++;
+    if (!condition) begin
+      errors++;
+      $error("busy write: %s", text);
+    end
   endtask
 
   // Accept replies with a random ready
@@ -108,8 +136,8 @@ module busy_write_tb;
     pkt_in_tvalid <= 1'b0;
   endtask
 
-  function automatic logic [63:0] header(input logic [7:0] opcode, input logic [7:0] tag, input int set_number);
-    return {opcode, tag, 3'd0, 5'(set_number), 40'd0};
+  function automatic logic [63:0] header(input logic [7:0] opcode, input logic [7:0] command_tag, input int set_number);
+    return {opcode, command_tag, 3'd0, 5'(set_number), 40'd0};
   endfunction
 
   task automatic get_reply(output logic [63:0] beats [3], output int length);
@@ -118,7 +146,7 @@ module busy_write_tb;
       @(posedge clk_core);
       waited++;
       if (waited > 100000) begin
-        fail("no reply within 100000 cycles");
+        check(1'b0, "no reply within 100000 cycles");
         $display("BENCH FAIL");
         $finish;
       end
@@ -129,32 +157,160 @@ module busy_write_tb;
     end
   endtask
 
-  task automatic expect_reply(input logic [7:0] opcode, input logic [7:0] tag, input logic [7:0] code, input int length, output logic [63:0] beats [3]);
+  task automatic expect_reply(input logic [7:0] opcode, input logic [7:0] code, input int length, output logic [63:0] beats [3]);
     int got_length;
     get_reply(beats, got_length);
     $display("busy write: reply opcode %02h tag %02h status %02h payload %010h, %0d beats", beats[0][63:56], beats[0][55:48], beats[0][47:40], beats[0][39:0], got_length);
-    if (beats[0][63:56] !== opcode) fail($sformatf("opcode %02h, expected %02h", beats[0][63:56], opcode));
-    if (beats[0][55:48] !== tag) fail($sformatf("tag %02h, expected %02h", beats[0][55:48], tag));
-    if (beats[0][47:40] !== code) fail($sformatf("status %02h, expected %02h", beats[0][47:40], code));
-    if (got_length != length) fail($sformatf("reply of %0d beats, expected %0d", got_length, length));
+    check(beats[0][63:56] === opcode, $sformatf("opcode %02h, expected %02h", beats[0][63:56], opcode));
+    check(beats[0][55:48] === tag, $sformatf("tag %02h, expected %02h", beats[0][55:48], tag));
+    check(beats[0][47:40] === code, $sformatf("status %02h, expected %02h", beats[0][47:40], code));
+    check(got_length == length, $sformatf("reply of %0d beats, expected %0d", got_length, length));
+    tag++;
   endtask
 
-  // Status of the route state and the written map
-  task automatic check_status(input logic [7:0] tag, input int state, input bit set_written, input string when);
-    logic [63:0] beats [3];
-    send_beat(header(OP_STATUS, tag, 0), 1'b1);
-    expect_reply(OP_STATUS, tag, OK, 3, beats);
-    $display("busy write: %s: route state %0d, written map %08h", when, beats[0][28:26], beats[1][31:0]);
-    if (beats[0][28:26] != 3'(state))
-      fail($sformatf("%s: route state %0d, expected %0d", when, beats[0][28:26], state));
-    if (beats[1][SET_NUMBER] != set_written)
-      fail($sformatf("%s: written map %08h, set %0d expected %s", when, beats[1][31:0], SET_NUMBER, set_written ? "written" : "unwritten"));
+  task automatic command(input logic [7:0] opcode, input int set_number, input logic [7:0] code, output logic [63:0] beats [3]);
+    send_beat(header(opcode, tag, set_number), 1'b1);
+    expect_reply(opcode, code, opcode == OP_STATUS ? 3 : 1, beats);
   endtask
+
+  // Send a set write of data_beats data beats, with pkt_in_tlast on the last
+  // beat (on the header when there are none)
+  task automatic set_write(input logic [63:0] data [0:63], input int data_beats, input logic [7:0] code);
+    logic [63:0] beats [3];
+    send_beat(header(OP_SET_WRITE, tag, SET_NUMBER), data_beats == 0);
+    for (int d = 0; d < data_beats; d++) begin
+      send_beat(data[d % 64], d == data_beats - 1);
+    end
+    expect_reply(OP_SET_WRITE, code, 1, beats);
+  endtask
+
+  // Read the status and check the route state (unless negative) and the set's written bit
+  task automatic check_status(input int state, input bit set_written, input string when, output logic [63:0] beats [3]);
+    command(OP_STATUS, 0, OK, beats);
+    $display("busy write: %s: route state %0d, written map %08h", when, beats[0][28:26], beats[1][31:0]);
+    if (state >= 0) begin
+      check(beats[0][28:26] == 3'(state), $sformatf("%s: route state %0d, expected %0d", when, beats[0][28:26], state));
+    end
+    check(beats[1][SET_NUMBER] == set_written, $sformatf("%s: written map %08h, set %0d expected %s", when, beats[1][31:0], SET_NUMBER, set_written ? "written" : "unwritten"));
+  endtask
+
+  // Read back the input that every lane watches. Pattern b drives bit b of
+  // each input's own index on that input, and eight patterns give the index.
+  task automatic check_lanes(input logic [7:0] entries [0:511], input string what);
+    logic [7:0] source [0:511];
+    int wrong = 0;
+    for (int b = 0; b < 8; b++) begin
+      @(negedge clk_core);
+      for (int i = 0; i < 2048; i++) begin
+        proc_data[i] = 1'(((i % 256) >> b) & 1);
+      end
+      repeat (12) @(negedge clk_core);
+      for (int lane = 0; lane < 512; lane++) begin
+        source[lane][b] = trace_lane[lane];
+      end
+    end
+    for (int lane = 0; lane < 512; lane++) begin
+      if (source[lane] !== entries[lane]) begin
+        wrong++;
+        if (wrong <= 4) begin
+          $display("busy write: %s: lane %0d watches input %0d, expected %0d", what, lane, source[lane], entries[lane]);
+        end
+      end
+    end
+    $display("busy write: %s: %0d of 512 lanes off the set", what, wrong);
+    check(wrong == 0, $sformatf("%s: %0d lanes do not carry the set", what, wrong));
+  endtask
+
+  // Swap and wait for the first step routed wholly by the new set
+  task automatic swap();
+    logic [63:0] beats [3];
+    logic [15:0] first_step;
+    int waited = 0;
+    command(OP_SWAP, 0, OK, beats);
+    first_step = beats[0][15:0];
+    while (16'(trace_step - first_step) >= 16'h8000 && waited < 100) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    check(waited < 100, $sformatf("trace_step did not reach %0d", first_step));
+  endtask
+
+  // Drive the TAP on the falling edge of tck
+  task automatic tap_step(input logic tms_value, input logic tdi_value);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+  endtask
+
+  // Shift a register from Run-Test/Idle, back to Run-Test/Idle through Update
+  task automatic tap_scan(input bit instruction, input int length, input logic [7:0] value);
+    tap_step(1'b1, 1'b0);
+    if (instruction) begin
+      tap_step(1'b1, 1'b0);
+    end
+    tap_step(1'b0, 1'b0);
+    tap_step(1'b0, 1'b0);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1, value[i]);
+    end
+    tap_step(1'b1, 1'b0);
+    tap_step(1'b0, 1'b0);
+  endtask
+
+  task automatic write_mbist_ctrl(input int sram, input bit start);
+    tap_scan(1'b0, 5, {3'd0, 4'(sram), start});
+  endtask
+
+  // Start a run on one SRAM and wait until the status shows it
+  task automatic start_bist(input int sram);
+    logic [63:0] beats [3];
+    int polls = 0;
+    $display("busy write: start BIST on SRAM %0d", sram);
+    write_mbist_ctrl(sram, 1'b1);
+    do begin
+      repeat (20) @(posedge clk_core);
+      command(OP_STATUS, 0, OK, beats);
+      polls++;
+    end while (beats[0][28:26] != 3'(STATE_BIST) && polls < 50);
+    check(beats[0][28:26] == 3'(STATE_BIST), $sformatf("SRAM %0d: no BIST run after %0d status reads", sram, polls));
+  endtask
+
+  // Wait for the run to end, then drop the start bit
+  task automatic finish_bist(input int sram);
+    logic [63:0] beats [3];
+    int polls = 0;
+    do begin
+      repeat (200) @(posedge clk_core);
+      command(OP_STATUS, 0, OK, beats);
+      polls++;
+    end while (beats[0][28:26] == 3'(STATE_BIST) && polls < 100);
+    $display("busy write: after BIST on SRAM %0d: route state %0d, written map %08h", sram, beats[0][28:26], beats[1][31:0]);
+    check(beats[0][28:26] == 3'(STATE_IDLE), $sformatf("SRAM %0d: route state %0d after the run", sram, beats[0][28:26]));
+    check(beats[1][31:0] == 32'd0, $sformatf("SRAM %0d: written map %08h after the run", sram, beats[1][31:0]));
+    write_mbist_ctrl(sram, 1'b0);
+  endtask
+
+  function automatic string shape_name(input int data_beats);
+    if (data_beats == 0) begin
+      return "header-only";
+    end
+    return $sformatf("%0d-data-beat", data_beats);
+  endfunction
+
+  logic [63:0] route_beats [3][0:63];
+  logic [7:0]  route_entries [3][0:511];
+  logic [63:0] refused_beats [0:63];
 
   initial begin
     logic [63:0] beats [3];
 
-    $readmemh({CASE_DIR, CASE, ".beats.hex"}, set_beats);
+    for (int r = 0; r < 3; r++) begin
+      $readmemh($sformatf("%srandom%0d.beats.hex", CASE_DIR, r + 1), route_beats[r]);
+      $readmemh($sformatf("%srandom%0d.set.hex", CASE_DIR, r + 1), route_entries[r]);
+    end
+    $readmemh({CASE_DIR, "random4.beats.hex"}, refused_beats);
+    $display("busy write: ENGINES = %0d, clk_core %0.3f ns", ENGINES, core_period_ps() / 1000.0);
 
     // Reset both domains
     $display("busy write: reset");
@@ -166,56 +322,48 @@ module busy_write_tb;
     rst_n <= 1'b1;
     do @(posedge clk_core); while (!pkt_in_tready);
 
-    // Write the set and start its route
-    $display("busy write: set write of %s to set %0d, then select", CASE, SET_NUMBER);
-    send_beat(header(OP_SET_WRITE, 8'h31, SET_NUMBER), 1'b0);
-    for (int d = 0; d < 64; d++)
-      send_beat(set_beats[d], d == 63);
-    expect_reply(OP_SET_WRITE, 8'h31, OK, 1, beats);
-    send_beat(header(OP_SELECT, 8'h32, SET_NUMBER), 1'b1);
-    expect_reply(OP_SELECT, 8'h32, OK, 1, beats);
-    check_status(8'h33, 2, 1'b1, "after the select");
+    // Load MBIST_CTRL as the instruction
+    tap_step(1'b0, 1'b0);
+    tap_scan(1'b1, 4, 8'(IR_MBIST_CTRL));
 
-    // A whole write to the set being routed is refused and keeps the mark
-    $display("busy write: whole set write to the routed set");
-    send_beat(header(OP_SET_WRITE, 8'h41, SET_NUMBER), 1'b0);
-    for (int d = 0; d < 64; d++)
-      send_beat(~set_beats[d], d == 63);
-    expect_reply(OP_SET_WRITE, 8'h41, ERR_SET_BUSY, 1, beats);
-    check_status(8'h42, 2, 1'b1, "after ERR_SET_BUSY");
+    // Each wrong-length shape on a route of its own. The refused writes carry
+    // another case's data, so that a write that lands shows on the lanes.
+    for (int r = 0; r < 3; r++) begin
+      $display("busy write: route of random%0d, then a %s set write", r + 1, shape_name(ROUTE_SHAPES[r]));
+      set_write(route_beats[r], 64, OK);
+      command(OP_SELECT, SET_NUMBER, OK, beats);
+      check_status(STATE_ROUTING, 1'b1, "after the select", beats);
 
-    // A write with an early pkt_in_tlast gets ERR_LENGTH and leaves the set unwritten
-    $display("busy write: set write of 5 data beats to the routed set");
-    send_beat(header(OP_SET_WRITE, 8'h51, SET_NUMBER), 1'b0);
-    for (int d = 0; d < 5; d++)
-      send_beat(set_beats[d], d == 4);
-    expect_reply(OP_SET_WRITE, 8'h51, ERR_LENGTH, 1, beats);
-    check_status(8'h52, 2, 1'b0, "after the early pkt_in_tlast");
+      set_write(refused_beats, 64, ERR_SET_BUSY);
+      check_status(STATE_ROUTING, 1'b1, "after ERR_SET_BUSY", beats);
 
-    // Finish the route, then write the set again and route it once more
-    $display("busy write: swap, set write and select again");
-    send_beat(header(OP_SWAP, 8'h61, 0), 1'b1);
-    expect_reply(OP_SWAP, 8'h61, OK, 1, beats);
-    send_beat(header(OP_SET_WRITE, 8'h62, SET_NUMBER), 1'b0);
-    for (int d = 0; d < 64; d++)
-      send_beat(set_beats[d], d == 63);
-    expect_reply(OP_SET_WRITE, 8'h62, OK, 1, beats);
-    send_beat(header(OP_SELECT, 8'h63, SET_NUMBER), 1'b1);
-    expect_reply(OP_SELECT, 8'h63, OK, 1, beats);
-    check_status(8'h64, 2, 1'b1, "after the second select");
+      set_write(refused_beats, ROUTE_SHAPES[r], ERR_LENGTH);
+      check_status(STATE_ROUTING, 1'b0, $sformatf("after the %s write", shape_name(ROUTE_SHAPES[r])), beats);
 
-    // A write with a late pkt_in_tlast gets ERR_LENGTH and leaves the set unwritten
-    $display("busy write: set write of 66 data beats to the routed set");
-    send_beat(header(OP_SET_WRITE, 8'h71, SET_NUMBER), 1'b0);
-    for (int d = 0; d < 66; d++)
-      send_beat(set_beats[d % 64], d == 65);
-    expect_reply(OP_SET_WRITE, 8'h71, ERR_LENGTH, 1, beats);
-    check_status(8'h72, 2, 1'b0, "after the late pkt_in_tlast");
+      swap();
+      check_lanes(route_entries[r], $sformatf("route of random%0d", r + 1));
+    end
 
+    // Each wrong-length shape during a BIST run of its own
+    for (int r = 0; r < 3; r++) begin
+      $display("busy write: BIST on SRAM %0d, then a %s set write", BIST_SRAMS[r], shape_name(BIST_SHAPES[r]));
+      set_write(route_beats[0], 64, OK);
+      check_status(-1, 1'b1, "before BIST", beats);
+      start_bist(BIST_SRAMS[r]);
+
+      set_write(refused_beats, 64, BUSY);
+      check_status(STATE_BIST, 1'b1, "after BUSY", beats);
+
+      set_write(refused_beats, BIST_SHAPES[r], ERR_LENGTH);
+      check_status(STATE_BIST, 1'b0, $sformatf("after the %s write", shape_name(BIST_SHAPES[r])), beats);
+
+      finish_bist(BIST_SRAMS[r]);
+    end
+
+    $display("busy write: %0d checks, %0d failed", checks, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("busy write: %0d errors", errors);
       $display("BENCH FAIL");
     end
     $finish;
