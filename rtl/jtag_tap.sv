@@ -3,6 +3,7 @@
 module jtag_tap (
   input  logic       tck,
   input  logic       trst_n,
+  input  logic       rst_n,
   input  logic       tms,
   input  logic       tdi,
   output logic       tdo,
@@ -43,6 +44,8 @@ module jtag_tap (
   logic [3:0]  ir_shift;
   logic [3:0]  instruction;
   logic [31:0] dr_shift;
+  logic        core_reset_n;
+  logic        done_stage1;
   logic        done_sync;
   logic [5:0]  status_word;
 
@@ -96,16 +99,28 @@ module jtag_tap (
     end
   end
 
-  // Synchronize done with no reset, because trst_n is asynchronous to tck.
-  // Fail and the SRAM number are read only while done is high, when they are stable.
-  sync_2ff #(
-    .WIDTH(1)
-  ) u_done_sync (
-    .clk  (tck),
-    .rst_n(1'b1),
-    .d    (mbist_done),
-    .q    (done_sync)
+  // Synchronize done. A core reset clears done here at once, before the BIST
+  // controller clears fail and the SRAM number, so that no capture joins a
+  // done from before a core reset with fail or a number from after it. The
+  // clear is released through a synchronizer of its own on tck, once the core
+  // has cleared done. Fail and the SRAM number are read only while done is
+  // high, when they are stable.
+  reset_sync u_core_reset (
+    .clk       (tck),
+    .rst_n_in  (rst_n),
+    .test_mode (1'b0),
+    .rst_n_out (core_reset_n)
   );
+
+  always_ff @(posedge tck or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      done_stage1 <= 1'b0;
+      done_sync <= 1'b0;
+    end else begin
+      done_stage1 <= mbist_done;
+      done_sync <= done_stage1;
+    end
+  end
 
   assign status_word = done_sync ? {mbist_ran_select, mbist_fail, 1'b1} : 6'b000000;
 

@@ -337,6 +337,7 @@ module trace_router #(
   jtag_tap u_tap (
     .tck              (tck),
     .trst_n           (trst_n),
+    .rst_n            (rst_n),
     .tms              (tms),
     .tdi              (tdi),
     .tdo              (tdo),

@@ -63,7 +63,7 @@ reason = "scan flops and the top's segment that ends each chain are added in lay
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_mbist.mbist_done", "u_tap.mbist_start"]
-reason = "BIST done enters the TAP through a sync_2ff, and the BIST start bit enters the core through another"
+reason = "BIST done enters the TAP through a two-flop synchronizer that a core reset clears, and the BIST start bit enters the core through a sync_2ff"
 
 [[crossing]]
 scheme = "qualified"
@@ -74,13 +74,13 @@ reason = "the SRAM number is held before the start bit rises, and the BIST contr
 scheme = "static"
 from = ["u_mbist.mbist_fail", "u_mbist.mbist_ran_select"]
 to = ["u_tap.dr_shift"]
-reason = "fail and the SRAM number of the run are stable while done is high, and MBIST_STATUS is read for them only with done set; a capture while BIST runs returns done low"
+reason = "fail and the SRAM number of the run are stable while done is high, and MBIST_STATUS is read for them only with done set; a core reset clears the TAP's synchronized done at once, within one core period, while the BIST controller clears fail and the number no sooner than its second clk_core edge, and done stays low until the reset ends and a new run is done; a capture while BIST runs returns done low"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_reset.stage1", "u_reset.stage2"]
-reason = "rst_n is released through the two-flop reset synchronizer"
+to = ["u_reset.stage1", "u_reset.stage2", "u_tap.u_core_reset.stage1", "u_tap.u_core_reset.stage2"]
+reason = "rst_n is released through a two-flop reset synchronizer on clk_core, and through another on tck for the clear of the TAP's synchronized done"
 
 [[crossing]]
 scheme = "other"

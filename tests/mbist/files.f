@@ -1,4 +1,5 @@
 rtl/sync_2ff.sv
+rtl/reset_sync.sv
 rtl/jtag_tap.sv
 rtl/mbist_ctrl.sv
 tb/models/fakeram7_256x256.v

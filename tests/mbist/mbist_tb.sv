@@ -76,6 +76,7 @@ module mbist_tb;
   jtag_tap u_tap (
     .tck             (tck),
     .trst_n          (trst_n),
+    .rst_n           (rst_n),
     .tms             (tms),
     .tdi             (tdi),
     .tdo             (tdo),
@@ -567,6 +568,53 @@ module mbist_tb;
     check_that(!mbist_done && !mbist_fail, "abort clears done and fail");
   endtask
 
+  // Fail a run on SRAM n and leave start high, so that done and fail stay
+  task automatic failed_run(input int n, input logic [7:0] address, input int bit_index, input logic value);
+    logic [5:0] status;
+    int         polls;
+    expected_sram = n;
+    use_faulty[n] = 1'b1;
+    fault_addr = address;
+    fault_bit = bit_index;
+    fault_value = value;
+    write_ctrl(4'(n), 1'b1);
+    poll_status(status, polls);
+    use_faulty[n] = 1'b0;
+    check_that(status == {4'(n), 1'b1, 1'b1}, $sformatf("SRAM %0d fails before the core reset (status %b)", n, status));
+  endtask
+
+  // Reset leads inside each tck cycle before the capture
+  localparam int RESET_LEADS_NS [6] = '{1, 6, 13, 21, 29, 37};
+
+  // Scan MBIST_STATUS from Run-Test/Idle with a core reset that falls
+  // lead_ps before the Capture-DR edge and stays low for 16 clk_core cycles.
+  // The scan starts on a tck rising edge, so the capture lands on the seventh
+  // edge after it: four in Run-Test/Idle, Select-DR, Capture-DR, then the
+  // edge that leaves Capture-DR.
+  task automatic status_across_reset(input int lead_ps, output logic [5:0] status, output int tck_cycle);
+    logic [31:0] captured;
+    realtime     capture_edge;
+    realtime     reset_fall;
+    tap_idle(1);
+    capture_edge = $realtime + 280ns;
+    fork
+      begin
+        #(capture_edge - $realtime - lead_ps * 1ps);
+        rst_n = 1'b0;
+        reset_fall = $realtime;
+        core_cycles(16);
+        #((core_period_ps() / 3) * 1ps);
+        rst_n = 1'b1;
+      end
+      begin
+        tap_idle(4);
+        read_dr(6, 32'h3F, captured);
+      end
+    join
+    status = captured[5:0];
+    tck_cycle = int'($floor((capture_edge - reset_fall) / 40ns)) + 1;
+  endtask
+
   // Tests
   logic [31:0] captured;
   logic [5:0]  status;
@@ -796,6 +844,40 @@ module mbist_tb;
       trst_abort((p + 3) % SRAMS, 300 + 211 * p);
     end
     grant_delay = 3;
+
+    // Expect the finished run's word or 0, never a done from before the reset
+    // with fail or the SRAM number from after it
+    $display("[%0t] core reset before a Capture-DR of MBIST_STATUS after a failed run", $time);
+    begin
+      int sram;
+      int tck_cycle;
+      logic [5:0] finished;
+      sram = 1;
+      for (int cycle_before = 0; cycle_before < 4; cycle_before++) begin
+        for (int i = 0; i < 6; i++) begin
+          int lead_ps;
+          lead_ps = (40 * cycle_before + RESET_LEADS_NS[i]) * 1000 + 97 * i;
+          failed_run(sram, 8'(37 * i + 11), (5 * i + cycle_before) % (sram < 2 ? 256 : 32), 1'(i));
+          finished = {4'(sram), 1'b1, 1'b1};
+          status_across_reset(lead_ps, status, tck_cycle);
+          $display("[%0t] SRAM %0d, reset %0d ps before the capture (tck cycle %0d): MBIST_STATUS %02h", $time, sram, lead_ps, tck_cycle, status);
+          check_that(tck_cycle == cycle_before + 1, $sformatf("reset %0d ps ahead falls in tck cycle %0d, expected %0d", lead_ps, tck_cycle, cycle_before + 1));
+          check_that(status == finished || status == 6'h00, $sformatf("SRAM %0d, reset %0d ps before the capture: MBIST_STATUS %02h, expected %02h or 00", sram, lead_ps, status, finished));
+          read_status(status);
+          check_that(status == 6'h00, $sformatf("no done after the core reset (MBIST_STATUS %02h)", status));
+          write_ctrl(4'(sram), 1'b0);
+          sram = sram % (SRAMS - 1) + 1;
+        end
+      end
+
+      // Check the scan timing with a reset that falls just after the capture
+      failed_run(sram, 8'd90, 2, 1'b1);
+      finished = {4'(sram), 1'b1, 1'b1};
+      status_across_reset(-3000, status, tck_cycle);
+      $display("[%0t] SRAM %0d, reset 3000 ps after the capture: MBIST_STATUS %02h", $time, sram, status);
+      check_that(status == finished, $sformatf("reset after the capture: MBIST_STATUS %02h, expected %02h", status, finished));
+      write_ctrl(4'(sram), 1'b0);
+    end
 
     core_cycles(10);
     check_that(protocol_errors == 0, $sformatf("handshake and bus monitors (%0d violations)", protocol_errors));
