@@ -52,9 +52,11 @@ if {$mode eq "flow"} {
   set_case_analysis 0 [get_ports test_mode]
 }
 if {$mode eq "shift"} {
-  # Hold the test mode high, which opens every clock gate and disables the
-  # SRAMs. Leave scan_en free, so that its tree is timed to every scan flop
-  # against the shift clock, as the tester drives it between shifts.
+  # Hold the test mode high, which selects the reset bypass of the core's
+  # reset synchronizer. Leave scan_en free: it is the test enable of every
+  # clock gate and gates the SRAM enables in both SRAM wrappers, and so its
+  # tree is timed to every scan flop against the shift clock, as the tester
+  # drives it between shifts.
   set_case_analysis 1 [get_ports test_mode]
 
   # Hold rst_n high while the chains shift. With test_mode high it bypasses
@@ -178,16 +180,19 @@ set_output_delay {*}$test -min 0 [get_ports tdo]
 set_max_delay 943 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk_core]
 
-# Bound every path from clk_core to tck likewise. Each one ends at the TAP's
-# sync_2ff first stage (BIST done) or at the MBIST_STATUS capture, whose
-# fail and SRAM number bits are stable while done is high.
+# Bound every path from clk_core to tck likewise. Each one ends at the first
+# stage of the TAP's done synchronizer or at the MBIST_STATUS capture, whose
+# fail and SRAM number bits are stable while done is high: a core reset
+# clears the synchronized done at once, before the BIST controller clears
+# them.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks tck]
 
 # Asynchronous resets
-# rst_n clears the reset synchronizer at once and is released through its
-# two flops, so bound its assertion to one core period and drop the hold
-# and removal checks, which the synchronizer makes safe.
+# rst_n clears the core's reset synchronizer and the TAP's one on tck at
+# once, and each releases it through its two flops, so bound its assertion
+# to one core period and drop the hold and removal checks, which the
+# synchronizers make safe.
 set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
