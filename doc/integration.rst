@@ -248,27 +248,18 @@ synchronizer, and the tiles see it through a registered fanout.
 ``pkt_in_tready`` and ``pkt_out_tvalid`` stay low while the release travels
 to every unit, and a command beat offered in the first cycle in which
 ``pkt_in_tready`` is high is taken.
-For six cycles after the release ``trace_step`` is 0 and ``trace_lane`` is
-undefined.
+For the first nine cycles after ``rst_n`` rises, ``trace_lane`` is undefined
+and ``trace_step`` is 0, and the tenth cycle carries step 0.
+When ``rst_n`` rises close to a ``clk_core`` edge, this takes one cycle longer.
 Hold ``tms`` high while ``trst_n`` rises, because the release is not timed
 against ``tck``.
 After a core reset alone, the BIST controller ignores a start bit until it
-has seen it low, so a start bit held across the reset, or one that rises
-within two ``clk_core`` cycles of its end, requests no run.
+has seen it low, so a start bit held across the reset requests no run.
+A start bit that rises within three ``clk_core`` cycles after ``rst_n`` rises
+is ignored too, and one that rises within five may be.
+An ignored start bit must fall and rise again to request a run.
 With ``test_mode`` high, ``rst_n`` bypasses the synchronizer and reaches the
 registers directly.
-
-Known deviation
----------------
-
-A set write with an early or late ``pkt_in_tlast`` that names the set
-being routed gets ERR_LENGTH, as specified, but the set keeps its written
-mark, where the interface specification leaves it unwritten (record 019).
-Both releases behave this way, and the set's data is not changed.
-A set being checked never meets a set write, because the command port
-takes no command until the select's reply, which comes when the check ends.
-Until it is fixed, treat a set whose write got ERR_LENGTH as unwritten and
-write it again before you select it.
 
 Test
 ----

@@ -114,8 +114,9 @@ There is no back-pressure.
 
 After a core reset every tile routes its input *k* to its lane *k*, so
 ``trace_lane``\ [64\ *t*\ +\ *k*] = ``proc_data``\ [256\ *t*\ +\ *k*].
-During the six cycles after reset ends, ``trace_step`` is 0 and
-``trace_lane`` is undefined.
+For the first nine cycles after ``rst_n`` rises, ``trace_lane`` is undefined
+and ``trace_step`` is 0, and the tenth cycle carries step 0.
+When ``rst_n`` rises close to a ``clk_core`` edge, this takes one cycle longer.
 
 A swap changes all 512 lanes on the same step.
 The swap reply gives the step tag *N* of the first sample that is routed
@@ -128,6 +129,10 @@ Commands
 
 A command is one packet on the command stream, ended by ``pkt_in_tlast``.
 Its first beat is the header.
+The router carries out one command at a time, in order, and starts each once
+it has formed the reply to the one before.
+Meanwhile its input buffer takes up to two beats of the commands that follow.
+The command rules below apply at the moment a command starts.
 
 .. list-table:: Command header
    :header-rows: 1
@@ -230,8 +235,8 @@ new command beat.
      - memory BIST owns the SRAMs, or a select arrived during a check or a
        route
 
-The reply to a set write, select or swap is one beat.
-The reply to a status read is three beats.
+The reply to a status read that gets OK is three beats, and every other
+reply is one beat.
 
 .. list-table:: Reply payloads
    :header-rows: 1
@@ -241,8 +246,8 @@ The reply to a status read is three beats.
      - Payload
    * - select
      - ERR_REPEAT
-     - bits 2:0 the lowest tile with a repeat, bits 15:8 its first repeated
-       index in lane order
+     - bits 2:0 the lowest tile with a repeat, bits 15:8 the index at the
+       first lane of that tile that repeats an earlier lane
    * - swap
      - OK
      - bits 15:0 step tag *N* of the first sample routed wholly by the new set
@@ -300,8 +305,9 @@ An accepted set write first marks the set unwritten.
 The router stores the data four beats to an SRAM word, and marks the set
 written when its last data beat, with ``pkt_in_tlast``, is stored.
 It then replies OK.
-A set write whose ``pkt_in_tlast`` comes early or late gets ERR_LENGTH and
-leaves the set unwritten.
+A command whose ``pkt_in_tlast`` comes on the wrong beat gets ERR_LENGTH in
+every state, ahead of ERR_SET_BUSY and BUSY.
+A set write so ended leaves its set unwritten.
 
 A set write that names the set being checked or routed gets ERR_SET_BUSY.
 Its data is discarded, and the set keeps its data and its written mark.
@@ -314,8 +320,8 @@ Select
 ^^^^^^
 
 A select of an unwritten set gets ERR_UNWRITTEN.
-A select that arrives during a check or a route gets BUSY and leaves that
-check or route unchanged.
+A select during a check or a route gets BUSY, whether or not its set is
+written, and leaves that check or route unchanged.
 Otherwise the router accepts the select, drops any complete route that has
 not been swapped in, and checks every tile's part of the set for a repeated
 index.
@@ -333,7 +339,7 @@ A swap in the ready state makes the routed set active in all tiles on one
 step, and replies OK with the step tag *N*.
 A swap that arrives during a route waits for the route to complete, then acts
 as in the ready state.
-The command stream is held while it waits.
+Commands behind it wait until its reply.
 A swap in any other state gets ERR_NO_ROUTE and changes nothing: after a
 rejected select, after a previous swap with no select since, and after reset.
 
@@ -366,15 +372,20 @@ You start it through the TAP.
 A rising start bit requests a run.
 The request waits until the router is idle: no check, route or waiting swap,
 no set write open and no store write pending.
+Set writes sent back to back keep the request waiting, so you must pause the
+command stream to start a run.
 From the grant on, set writes, selects and swaps get BUSY, and their data is
 discarded.
 When the run ends, every set is marked unwritten and any complete route that
 has not been swapped in is dropped, because the SRAMs were overwritten.
+The route state is then idle.
 The active settings in the tiles, and so the trace lanes, are unaffected.
 
 The start bit must fall and rise again to request another run.
 A falling start bit aborts a run, or a request that waits, and clears done and
 fail.
+A run aborted after its grant also marks every set unwritten, drops a
+complete route that has not been swapped in, and leaves the route state idle.
 A start bit with an SRAM number above the last SRAM (5 with two engines)
 requests nothing.
 
@@ -383,6 +394,8 @@ Test access port
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register.
 Test-Logic-Reset loads IDCODE.
+Test-Logic-Reset reached through ``tms`` also clears MBIST_CTRL, at the first
+rising ``tck`` edge spent in that state.
 
 .. list-table:: Instructions
    :header-rows: 1
@@ -439,13 +452,14 @@ every unit, ``pkt_in_tready`` and ``pkt_out_tvalid`` are low.
 A command beat offered in the first cycle in which ``pkt_in_tready`` is high
 is taken.
 A core reset marks every set unwritten, aborts a BIST run, and leaves no route.
+It sets the status reply's active set, selected set, swap flag and *N* to 0.
 
 A core reset alone leaves the TAP as it is.
 After it, the BIST controller ignores the start bit until it has seen the bit
 low, so a start bit that stays high across the reset requests no run.
-A start bit that rises within two ``clk_core`` cycles after the reset ends
-cannot be told from one held across it, so it is ignored too and must fall
-and rise again.
+A start bit that rises within three ``clk_core`` cycles after ``rst_n``
+rises is ignored too, and one that rises within five may be.
+An ignored start bit must fall and rise again to request a run.
 
 A TAP reset alone clears the start bit.
 The core domain sees it fall within three ``clk_core`` cycles, which aborts a
