@@ -389,11 +389,13 @@ Clocks and resets
      - the TAP
 
 The two clocks are asynchronous.
-Every crossing goes through ``sync_2ff``.
-The BIST start bit is one synchronized bit, and the SRAM number travels with
-it as qualified data that is stable before start rises.
-The done bit comes back the same way, and fail and the SRAM number of the run
-are stable before done rises.
+The BIST start bit enters the core through ``sync_2ff``, and the SRAM number
+travels with it as qualified data that is stable before start rises.
+The done bit comes back through a two-flop synchronizer in the TAP, and fail
+and the SRAM number of the run are stable before done rises.
+A core reset clears that synchronizer at once, before the BIST controller
+clears fail and the number, and a ``reset_sync`` of its own on ``tck``
+releases it.
 
 ``rst_n`` is asserted asynchronously and released through ``reset_sync``.
 Every register of the ``clk_core`` domain takes a synchronous reset from a
@@ -677,9 +679,19 @@ pad.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``32616af``, the last change to ``rtl/``.
-That change drives the reply stream from one output register loaded by
-registered pointers, because the first routed top failed setup at SS from
-``pkt_out_tready`` into the reply queue's beat registers.
+The RTL is frozen at commit ``26343fb``, the last change to ``rtl/``.
+Both releases are built from it.
+The two changes after the earlier freeze at ``32616af`` each mend a fault
+that a directed test showed against the interface specification:
+
+* ``3c99ce3``: a set write refused with ERR_SET_BUSY or BUSY whose
+  ``pkt_in_tlast`` came on the wrong beat got ERR_LENGTH but kept its set's
+  written mark (``make test-busy-write``).
+* ``26343fb``: an MBIST_STATUS capture soon after a core reset could read
+  done with the fail bit and SRAM number already cleared (``make test-bist``).
+
+The change at ``32616af`` drives the reply stream from one output register
+loaded by registered pointers, because the first routed top failed setup at
+SS from ``pkt_out_tready`` into the reply queue's beat registers.
 Any later change to the RTL needs a reason from a report, a review or a
 failing test, and is recorded with it.

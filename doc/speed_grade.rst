@@ -17,7 +17,7 @@ and ``trace_router``.
 What stays
 ----------
 
-* The RTL as frozen at release 1.0, and the locked testbench. The bench fixes
+* The RTL of release 1.1 (the plan's RTL freeze), and the locked testbench. The bench fixes
   the trace latency at six cycles on every lane, the swap on one cycle in all
   eight tiles, one table step a cycle and the packet protocol.
 * The die of 628.992 x 120.96 um, the tile of 112.59 x 37.53 um, the tile
