@@ -75,7 +75,8 @@ front-top-1200:
 # Everything that CI runs
 # The unit tests come first. The source checks and the two flows then run
 # side by side, four at a time: the release's tile and top flows in one
-# make and the grade's tile flow in another, since each level has a build
+# make, and in another the grade's tile flow and the early sign-off of the
+# grade's top on its synthesized netlist, since each level has a build
 # folder of its own.
 .PHONY: ci-parallel ci-release-flow ci-grade-flow
 ci: test
@@ -87,7 +88,15 @@ ci-release-flow:
 	@$(MAKE) --no-print-directory tile-flow top-flow top-early
 
 ci-grade-flow:
-	@$(MAKE) --no-print-directory GRADE=1200 tile-flow
+	@$(MAKE) --no-print-directory GRADE=1200 tile-flow top-synth-early
+
+# Constraints of a top that CI does not place, on its synthesized netlist,
+# with the views of the placed tile
+.PHONY: top-synth-early
+top-synth-early: $(TOP_BUILD)/synth/synth.v $(TOP_TILE_LEF) $(foreach corner,$(TOP_CORNERS),$(TOP_TILE_VIEW_DIR)/trace_tile_$(corner).lib)
+	@echo "== top early sign-off on the synthesized netlist: $(TOP_LEVEL)"
+	signoff run signoff/$(TOP_LEVEL).toml -j $(TOP_THREADS) --early $(TOP_BUILD)/synth/synth.v \
+	  -D tile_views=$(TOP_TILE_VIEW_DIR) --out $(BUILD)/signoff/$(TOP_LEVEL).synth_early
 
 # The second case crosses switch 101 of stage 5 in every tile where a lane
 # depends on it, which random sets seldom do
