@@ -11,8 +11,8 @@ read_lef $::env(TOP_TILE_LEF)
 read_def $::env(TOP_PICTURE_DEF)
 
 # Centre the picture on the middle delay cell
-# Most cells stand beside the packet inputs' registers, and a few beside
-# registers of the processor inputs further along the spine.
+# Most cells stand beside the tiles' processor inputs, and the rest beside
+# the packet ports' registers in the head.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cells [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] eco_hold_*]
