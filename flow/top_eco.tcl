@@ -10,8 +10,13 @@ proc eco_fail {text} {
   exit 1
 }
 
-# Start from the routed, filled top of the release
-read_db $results/7_final.odb
+# Start from the routed, filled top of the release, or from the database
+# that ECO_START names
+if {[info exists ::env(ECO_START)]} {
+  read_db $::env(ECO_START)
+} else {
+  read_db $results/7_final.odb
+}
 read_constraints
 
 # Report the slack on the router's own extraction

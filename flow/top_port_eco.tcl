@@ -38,6 +38,7 @@ source [file join [file dirname [info script]] top_libraries.tcl]
 set eco_flavor SL
 set eco_setup_target 6
 set eco_hold_target 13
+set eco_hold_goal 10
 read_def $results/7_final.def
 read_constraints
 set block [ord::get_db_block]
@@ -286,6 +287,114 @@ for {set round 0} {$round < 12} {incr round} {
 stage_note "eco: $hold_swaps cells on the packet-input hold paths swapped one flavor slower, [dict size $held] kept for setup"
 port_slack after
 report_corner_slack eco_after
+
+# 4. Delay cells on the packet-input paths still short of hold
+# A swap cannot lift a path whose cells all carry a setup path too, such as
+# pkt_in_tlast into u_rx.in_ready, which shares its last gates with the
+# setup path from pkt_in_tvalid. Each such path gets one delay cell before
+# a cell input on it, its register's input included, where the cell lifts
+# hold to the target and leaves the setup target at SS through that input;
+# of the inputs and cells that fit, the one with the larger of the two
+# margins least is taken, and a cell placed on a path lifts every path
+# through it. HB1xp67 in RVT took 16 ps at FF and 33 ps at SS on the
+# release's routed top; the faster flavors are scaled from it by their
+# Liberty delays at a light load.
+set hold_cells {
+  HB1xp67_ASAP7_75t_R 16.0 33.0
+  HB1xp67_ASAP7_75t_L 13.4 25.5
+  HB1xp67_ASAP7_75t_SL 11.7 21.1
+}
+
+# Every short path to an endpoint counts, since paths from two ports can
+# reach one register through different gates (pkt_in_tlast and
+# pkt_in_tvalid into u_rx.in_ready).
+set hold_paths [dict create]
+foreach corner_name [lrange $corners 1 end] {
+  foreach path [find_timing_paths -from $packet_inputs -path_delay min -corner $corner_name \
+    -group_path_count 100000 -endpoint_path_count 20 -unique_paths_to_endpoint -slack_max $eco_hold_target] {
+    set slack [get_property $path slack]
+    if {$slack >= $eco_hold_target} {
+      continue
+    }
+    set inputs {}
+    foreach point [lreverse [get_property $path points]] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} {
+        continue
+      }
+      lappend inputs [get_full_name $pin]
+    }
+    if {![dict exists $hold_paths $inputs] || $slack < [dict get $hold_paths $inputs]} {
+      dict set hold_paths $inputs $slack
+    }
+  }
+}
+set endpoints [lsort -unique [lmap {inputs slack} $hold_paths {lindex $inputs 0}]]
+set delays [dict create]
+set short_paths [lsort -real -index 0 [lmap {inputs slack} $hold_paths {list $slack $inputs}]]
+foreach short_path $short_paths {
+  lassign $short_path slack inputs
+  set endpoint [lindex $inputs 0]
+
+  # Skip a path that a cell placed for another one lifts far enough
+  set lifted {}
+  foreach pin $inputs {
+    if {[dict exists $delays $pin]} {
+      set lifted [lindex [dict get $delays $pin] 1]
+    }
+  }
+  if {$lifted ne ""} {
+    if {$slack + $lifted < $eco_hold_goal + 1} {
+      eco_fail [format "a path to %s (%.1f ps of hold) gains only %.1f ps from the delay cell on it" $endpoint $slack $lifted]
+    }
+    continue
+  }
+
+  # Take the input and cell with the best least margin over the targets,
+  # or where none fits, over 1 ps of setup and 11 ps of hold
+  set setups [dict create]
+  foreach pin $inputs {
+    set setup [setup_through [get_pins $pin]]
+    if {$setup ne ""} {
+      dict set setups $pin $setup
+    }
+  }
+  set best {}
+  foreach {setup_floor hold_floor} [list $eco_setup_target $eco_hold_target 1 [expr {$eco_hold_goal + 1}]] {
+    set best_margin {}
+    dict for {pin setup} $setups {
+      foreach {cell gain cost} $hold_cells {
+        set margin [expr {min($setup - $cost - $setup_floor, $slack + $gain - $hold_floor)}]
+        if {$margin >= 0 && ($best_margin eq "" || $margin > $best_margin)} {
+          set best [list $pin $cell $gain $setup]
+          set best_margin $margin
+        }
+      }
+    }
+    if {$best ne ""} {
+      break
+    }
+  }
+  # A path that already meets the goal and has no room stays as it is
+  if {$best eq "" && $slack >= $eco_hold_goal} {
+    stage_note [format "eco: a path to %s keeps %.1f ps of hold, with no room for a delay cell on it" $endpoint $slack]
+    continue
+  }
+  if {$best eq ""} {
+    eco_fail [format "a path to %s (%.1f ps of hold) has no input with setup slack for a delay cell" $endpoint $slack]
+  }
+  lassign $best pin cell gain setup
+  dict set delays $pin [list $cell $gain [format "%.1f" $slack] [format "%.1f" $setup] $endpoint]
+}
+stage_note "eco: [dict size $delays] delay cells for [dict size $hold_paths] packet-input paths to [llength $endpoints] endpoints short of hold"
+set out [open $results/eco_holds.tsv w]
+puts $out "pin\tcell\thold_ps\tsetup_ss_ps\tendpoint"
+foreach pin [lsort [dict keys $delays]] {
+  lassign [dict get $delays $pin] cell gain slack setup endpoint
+  puts $out [join [list $pin $cell $slack $setup $endpoint] "\t"]
+}
+close $out
+stage_note "eco: [dict size $delays] delay cells listed in $results/eco_holds.tsv"
 
 # List the swaps
 set out [open $results/eco_swaps.tsv w]
