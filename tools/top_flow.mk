@@ -176,10 +176,11 @@ $(TOP_BUILD)/6_route.odb: flow/top_route.tcl $(TOP_ROUTE_SCRIPTS) $(TOP_BUILD)/5
 
 # Fill, supplies, final DEF and netlist
 # A grade's routed top then takes its threshold-voltage ECO: the plan reads
-# the final DEF as 7_final.def and lists the swaps, and the swaps are made
-# on 7_final.odb, which writes 8_eco.odb and the final DEF and netlist
-# again. The release's recipe is unchanged.
-TOP_ECO_SCRIPT = $(if $(GRADE),flow/top_port_eco.tcl flow/top_port_eco_apply.tcl)
+# the final DEF as 7_final.def and lists the swaps and the delay cells, the
+# swaps are made on 7_final.odb, which writes 8_eco.odb, and the delay
+# cells on 8_eco.odb, which writes 9_hold_eco.odb and the final DEF and
+# netlist again. The release's recipe is unchanged.
+TOP_ECO_SCRIPT = $(if $(GRADE),flow/top_port_eco.tcl flow/top_port_eco_apply.tcl flow/top_eco.tcl)
 $(TOP_BUILD)/final.def: flow/top_final.tcl $(TOP_ROUTE_SCRIPTS) $(TOP_BUILD)/6_route.odb $(TOP_ECO_SCRIPT)
 	$(call top_route_stage,flow/top_final.tcl,final)
 	$(if $(GRADE),$(call top_port_eco))
@@ -195,6 +196,19 @@ define top_port_eco
 	@$(TOP_ROUTE_ENV) $(PNR) -threads $(TOP_ROUTE_THREADS) -exit flow/top_port_eco_apply.tcl \
 	  > $(TOP_LOGS)/port_eco_apply.log 2>&1 || { tail -30 $(TOP_LOGS)/port_eco_apply.log; exit 1; }
 	@grep -E '^== trace_router' $(TOP_LOGS)/port_eco_apply.log
+	@echo "== top hold eco"
+	@rm -rf $(TOP_BUILD)/hold_eco
+	@if [ $$(grep -vc '^pin	' $(TOP_BUILD)/eco_holds.tsv) -eq 0 ]; then \
+	  echo "eco: no delay cells listed"; cp $(TOP_BUILD)/8_eco.odb $(TOP_BUILD)/9_hold_eco.odb; \
+	else \
+	  $(TOP_ROUTE_ENV) ECO_START=$(TOP_BUILD)/8_eco.odb ECO_RESULTS=$(TOP_BUILD)/hold_eco ECO_LIST=$(TOP_BUILD)/eco_holds.tsv \
+	    $(PNR) -threads $(TOP_ROUTE_THREADS) -exit flow/top_eco.tcl > $(TOP_LOGS)/hold_eco.log 2>&1 \
+	    || { tail -30 $(TOP_LOGS)/hold_eco.log; exit 1; }; \
+	  grep -E '^== trace_router|^eco: ' $(TOP_LOGS)/hold_eco.log; \
+	  ! test -s $(TOP_BUILD)/hold_eco/reports/route_drc.rpt || { echo "hold eco route left violations"; exit 1; }; \
+	  cp $(TOP_BUILD)/hold_eco/eco.odb $(TOP_BUILD)/9_hold_eco.odb; \
+	  cp $(TOP_BUILD)/hold_eco/final.def $(TOP_BUILD)/hold_eco/final.v $(TOP_BUILD)/; \
+	fi
 endef
 
 # GDS, with the routed tile's own GDS as the tile's layout
