@@ -68,10 +68,12 @@ top    RVT, LVT and SLVT cells for repair, with SLVT fillers
 top    hold repair at global route may take setup slack, and setup is
        repaired again after it
 top    after fill, a threshold-voltage ECO: the clock spine (trunk, taps, tile
-       taps and balancing delay cells, 37 cells) in SLVT, and cells on the
+       taps and balancing delay cells) in SLVT, and cells on the
        packet-input paths swapped to SLVT for setup or one flavor slower for
        hold, each within 6 ps of setup at SS and 13 ps of hold at FF and TT
-       (``flow/top_port_eco.tcl``, record 018)
+       (``flow/top_port_eco.tcl``, record 018); then an ``HB1xp67`` delay
+       cell before a cell input of each packet-input path still short of
+       hold, where setup leaves room for it (record 021)
 =====  ========================================================================
 
 In the layout's own view of the constraints (no sign-off mode), the tile
@@ -171,7 +173,11 @@ Path                                                            Setup    Uses of
 
 Release 1.1's delay cells (16 ps at FF, 33 ps at SS) on the ``pkt_in_tdata``
 and ``pkt_in_tlast`` loads would make those paths about 49 and 72 ps short,
-so the grade can't reuse that fix.
+so the grade can't reuse that fix on every path.
+It adds such a cell, in the flavor that fits, only where a path stays short
+of hold after the swaps and its setup leaves room, and where a path from one
+port shares its last gates with another port's setup path, the cell goes
+before a gate of its own branch.
 Every packet input instead needs a window at its first register.
 At SS the path and the register's setup must fit within 283 ps.
 At FF the path must be at least the register's hold time plus the 8 ps
