@@ -65,21 +65,21 @@ trace_router_eco,bench_tile_peak_end_ns,2605
 trace_router_eco,bench_tile_peak_start_ns,644
 trace_router_eco,bench_trace_latency_cycles,6
 trace_router_eco,bench_trace_latency_spread,0
-trace_router_eco,cell_area_um2,7034.34
+trace_router_eco,cell_area_um2,7121.19
 trace_router_eco,core_area_um2,74467.6
 trace_router_eco,die_area_um2,76082.9
 trace_router_eco,excepted_endpoints,528
 trace_router_eco,exceptions,14
-trace_router_eco,hold_slack_ns,0.010812
+trace_router_eco,hold_slack_ns,0.010599
 trace_router_eco,max_delays_ns,0.943
 trace_router_eco,period_ns,0.943
-trace_router_eco,power_mw,123.929
-trace_router_eco,setup_slack_ns,0.031885
+trace_router_eco,power_mw,123.509
+trace_router_eco,setup_slack_ns,0.035232
 trace_router_eco,swap_engine_cycles,17192
-trace_router_eco,synth_cells,31277
+trace_router_eco,synth_cells,31459
 trace_router_eco,table_cycles_per_step,1
 trace_router_eco,timed_endpoints,73636
-trace_router_eco,wire_length_um,422234
+trace_router_eco,wire_length_um,422210
 trace_tile,bench_cycles,17852
 trace_tile,bench_engines,2
 trace_tile,bench_peak_end_ns,8507
