@@ -192,5 +192,18 @@ Area is the cell area with taps, and its share of the core.
      - 0, 0
      - tile 1,961.8 um2, 50.2%; top 6,979.6 um2
 
+   * - 021 both releases laid out again from the mended RTL
+     - release tile and ECO top in a clean clone, grade tile and top,
+       whole sign-off with ``--release`` (PASS); the grade's top models
+       failed their read-back
+     - release tile 46.8 ps, ECO top 35.2 ps; grade tile 18.1 ps, top
+       2.4 ps
+     - 0
+     - release tile 12.6 ps, ECO top 10.6 ps; grade tile 13.4 ps, top
+       10.2 ps at FF
+     - 0
+     - 0, 0
+     - ECO top 7,121.2 um2; grade top 7,013.0 um2
+
 ``signoff.csv`` holds the figures that sign-off's record check compares
 with later runs. Renew it with ``--record`` after a change that moves them.
