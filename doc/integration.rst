@@ -17,10 +17,9 @@ Measured figures stand in tables with a Run column, which names the sign-off
 run or check that produced each one.
 The runs are kept in the project's run records, and every figure comes from
 the released layouts.
-Release 1.1 is release 1.0's layout with a hold ECO on the top (record
-015), which moved no cell, clock tree or pin, so the clock, power and pin
-figures of 1.0's runs still hold. Its sign-off changed only the hold
-figures and, within 0.1%, wire length and power.
+Release 1.1 is the top as the release's flow lays it out, with a hold ECO
+on the routed database that adds 941 delay cells and moves no other cell,
+clock buffer or pin (record 021).
 
 Outline and placement
 ---------------------
@@ -69,16 +68,17 @@ Pins                                            Side   Count  Layer   Span (um) 
                                                                                             in index order west to east
                                                                                             over each tile
 ``proc_data[2047:1024]`` (tiles 4 to 7)         south  1,024  M5      same x as north       same as north
-``trace_lane[255:0]`` (tiles 0 to 3)            east   256    M4, M6  y 64.428 to 80.172    M4 and M6 tracks
+``trace_lane[255:0]`` (tiles 0 to 3)            east   256    M4, M6  y 64.528 to 80.172    M4 and M6 tracks
 ``trace_step[15:0]``                            east   16     M4, M6  y 59.532 to 61.456    M4 and M6 tracks
-``trace_lane[511:256]`` (tiles 4 to 7)          east   256    M4, M6  y 40.908 to 56.364    M4 and M6 tracks
+``trace_lane[511:256]`` (tiles 4 to 7)          east   256    M4, M6  y 40.848 to 56.652    M4 and M6 tracks
 ``scan_out[7:0]``                               west   8      M4, M6  y 39.852 to 40.236
 ``clk_core``                                    west   1      M4      y 60.492              on the spine centre line
-``scan_en``, ``test_mode``                      west   2      M4      y 62.508 and 64.620
-``pkt_in_*``                                    west   67     M4, M6  y 73.644 to 90.540
-``rst_n``, ``scan_in[7:0]``                     west   9      M4, M6  y 80.652 to 81.168
-``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``  west   5      M4, M6  y 80.784 to 83.820
-``pkt_out_*``                                   west   67     M4, M6  y 102.416 to 112.912
+``scan_en``, ``test_mode``                      west   2      M4, M6  y 62.316 and 62.352
+``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``  west   5      M4, M6  y 66.060 to 67.884
+``rst_n``, ``scan_in[7:0]``                     west   9      M4, M6  y 69.008 to 81.040    ``rst_n`` at 69.008, ``scan_in``
+                                                                                            from 80.656
+``pkt_in_*``                                    west   67     M4, M6  y 74.768 to 91.500
+``pkt_out_*``                                   west   67     M4, M6  y 102.636 to 113.868
 ==============================================  =====  =====  ======  ====================  ================================
 
 Power
@@ -129,20 +129,18 @@ top's bumps feeding it in each of the four tile column patterns.
 ============================================  ==================================  ===============================
 Figure                                        Value                               Run
 ============================================  ==================================  ===============================
-Peak power, whole router                      123.9 mW (177 mA at 0.7 V)          top power and drop run,
-                                                                                  record 013
-Of which SRAMs and tiles                      86.1 mW (tiles 8 x 5.51 mW)         top power and drop run,
-                                                                                  record 013
-Peak power, one tile                          5.51 mW (7.9 mA)                    tile sign-off, record 013
-Drop, top, VSS and VDD                        1.127% (7.89 mV) and 0.984%         top power and drop run,
-                                              (6.89 mV), both at engine 0's       record 013
+Peak power, whole router                      123.5 mW (176 mA at 0.7 V)          top sign-off, record 021
+Of which SRAMs and tiles                      86.1 mW (tiles 8 x 5.51 mW)         top sign-off, record 021
+Peak power, one tile                          5.51 mW (7.9 mA)                    tile sign-off, record 021
+Drop, top, VSS and VDD                        1.128% (7.90 mV) and 0.972%         top sign-off, record 021
+                                              (6.80 mV), both at engine 0's
                                               table SRAMs
-Drop, tile, all pins fed, VSS and VDD         0.560% (3.92 mV) and 0.485%         tile sign-off, record 013
+Drop, tile, all pins fed, VSS and VDD         0.560% (3.92 mV) and 0.485%         tile sign-off, record 021
                                               (3.40 mV)
 Drop, tile, worst feed pattern of the top     0.581% VSS (tiles 0 and 4), 0.512%  tile sign-off variants,
-                                              VDD (tiles 3 and 7)                 record 013
-Sum of the worst top and tile drops           1.71% VSS and 1.50% VDD against     record 013
-                                              2.4%, so 2.14% and 1.87% at 1.25
+                                              VDD (tiles 3 and 7)                 record 021
+Sum of the worst top and tile drops           1.71% VSS and 1.48% VDD against     record 021
+                                              2.4%, so 2.14% and 1.86% at 1.25
                                               times the power against 3%
 ============================================  ==================================  ===============================
 
@@ -184,16 +182,23 @@ An input must therefore not change before the reference edge, and a
 receiving register outside must need no hold time after it.
 The router meets its own hold with an 8 ps uncertainty on top of that.
 Release 1.1 adds a delay cell (``eco_hold_*``, an ``HB1xp67``) ahead of
-each of the 126 input-port loads that had less than 14 ps of hold at FF in
-release 1.0: 110 ``pkt_in_tdata`` registers, three ``pkt_in_tlast``
-registers, ``tdi`` into the TAP's instruction register and 12 processor
-inputs of ``u_tile_1``.
-Every input-port path now holds at least 14.4 ps at FF and 23.9 ps at TT
+every input-port load that held less than 14 ps at FF or TT on the routed
+top, and ahead of the one register path under 10 ps, 941 cells in all:
+791 processor inputs of the tiles, 120 ``pkt_in_tdata`` registers, 19 loads
+of ``pkt_out_tready``, six of ``pkt_in_tvalid``, three ``pkt_in_tlast``
+registers, ``tdi`` into the TAP's instruction register and one scan hop in
+engine 0.
+Where a register had no setup to spare for the cell, the cell stands before
+a gate input on the same hold path instead, which is the case for seven
+``pkt_out_tready`` loads and two ``pkt_in_tvalid`` loads.
+Every input-port path holds at least 10.6 ps at FF (``pkt_in_tdata`` into
+``u_rx.entry_data``) and 21.5 ps at TT (``proc_data`` into ``u_tile_0``)
 beyond the 0 ps budget, so an input may still change up to that long
 before the reference edge.
-The cells cost no setup at SS on any path that sets the setup figures.
+The worst setup at SS, 35.2 ps from ``pkt_out_tready`` into
+``u_tx.out_data[38]``, runs through one of the cells.
 Note that ``proc_data`` is captured inside the tiles, whose registers lie
-23 to 52 ps (SS) behind the top's mean.
+41 to 60 ps (SS) behind the top's mean.
 Sign-off times those paths through the tiles' timing models against the
 same reference point, so you still match only the reference point.
 
@@ -201,23 +206,22 @@ The insertion delays below are nominal, without the 5% on-chip variation
 derate, and were read with the timer on the sign-off layouts and their SPEF.
 The reference points and the skew are the figures of sign-off's clocks
 check, from which the budgets count.
-The top's registers at TT were read on the layout and SPEF of record 013,
-which are those of record 010.
 
 ============================================  ==============  ==============  ==============  ==============================
 Figure, ps from the ``clk_core`` pin          SS              TT              FF              Run
 ============================================  ==============  ==============  ==============  ==============================
-Reference point, top (742 port registers)     530.5           388.3           306.9           top sign-off, record 013
-Top registers, mean                           543.8           397.7           314.0           top sign-off, records 010, 013
-Top registers, min to max                     532.9 to 564.0  391.0 to 412.9  306.6 to 326.3  top sign-off, records 010, 013
-Tile clock pins in the top                    361.9 to 390.9  271.6 to 285.4  219.4 to 224.9  top sign-off, record 010
-Tile registers in the top, tile means added   566.6 to 595.6  412.4 to 426.2  325.0 to 330.5  records 010 and 011
-SRAM clock pins in the top                    549.1 to 561.4  400.9 to 411.6  316.2 to 325.5  top sign-off, record 010
-Skew at the top port registers (limit 47.2)   18.8            14.2            11.7            top sign-off, record 013
-Reference point, tile (1,682 port registers)  193.7           134.1           101.1           tile sign-off, record 013
-Tile registers from the tile pin, mean        204.7           140.8           105.6           tile sign-off, record 011
-Tile registers from the tile pin, min to max  196.1 to 218.6  133.8 to 152.5  98.6 to 116.3   tile sign-off, record 011
-``tck`` reference point, top                  102.1           69.7            51.6            top sign-off, record 013
+Reference point, top (743 port registers)     528.5           386.1           304.8           top sign-off, record 021
+Top registers, mean                           542.0           395.5           311.9           top sign-off, record 021
+Top registers, min to max                     523.2 to 560.2  381.3 to 410.4  300.2 to 324.3  top sign-off, record 021
+Tile clock pins in the top                    378.2 to 396.9  278.2 to 289.2  218.9 to 226.5  top sign-off, record 021
+Tile registers in the top, tile means added   582.9 to 601.5  419.0 to 430.0  324.5 to 332.1  top and tile sign-off,
+                                                                                              record 021
+SRAM clock pins in the top                    549.0 to 569.9  400.6 to 415.8  315.8 to 327.2  top sign-off, record 021
+Skew at the top port registers (limit 47.2)   9.7             6.4             4.5             top sign-off, record 021
+Reference point, tile (1,682 port registers)  193.7           134.1           101.1           tile sign-off, record 021
+Tile registers from the tile pin, mean        204.7           140.8           105.6           tile sign-off, record 021
+Tile registers from the tile pin, min to max  196.1 to 218.6  133.8 to 152.5  98.6 to 116.3   tile sign-off, record 021
+``tck`` reference point, top                  110.9           79.0            61.2            top sign-off, record 021
 ============================================  ==============  ==============  ==============  ==============================
 
 Resets
@@ -309,9 +313,10 @@ The active settings, and so the trace lanes, are not affected.
 =================================================  ================================  ======================================
 Figure                                             Value                             Run
 =================================================  ================================  ======================================
-Start to done read back, each of the six SRAMs     within 3,224 ``clk_core`` cycles  BIST check on the final top netlist
-                                                   (3.04 us), 6 status polls
-Result, each of the six SRAMs                      done, fail 0, own SRAM number     BIST check on the final top netlist
+Start to done read back, each of the six SRAMs     within 3,224 ``clk_core`` cycles  BIST check on the final top netlist,
+                                                   (3.04 us), 6 status polls         record 021
+Result, each of the six SRAMs                      done, fail 0, own SRAM number     BIST check on the final top netlist,
+                                                                                     record 021
 =================================================  ================================  ======================================
 
 Scan
@@ -337,18 +342,18 @@ no later than 4 ns after it, measured at the reference point.
 Sign-off's shift mode leaves ``scan_en`` free with that budget and times
 its tree to every scan-enable pin, in the tiles and in the top, at SS, TT
 and FF. The tile allows 5 ns at its own pin.
-The worst shift-mode figures are 258 ps of setup at SS (the BIST select
-path, not ``scan_en``) and 10.8 ps of hold at FF (a scan hop between two
-packet registers, as in functional mode).
+The worst shift-mode figures are 375 ps of setup at SS (the BIST select
+path, not ``scan_en``) and 10.6 ps of hold at FF (``pkt_in_tdata[10]`` into
+``u_rx.entry_data[74]``, as in functional mode).
 
 =========================  ================================================  ===========  ==================================
 Chain                      Flops (lockup latches not counted)                Inverting    Run
 =========================  ================================================  ===========  ==================================
-0, 1, 2, 4, 6              4,180                                             no           scan shift check, final netlists
-3, 5                       4,181                                             yes          scan shift check, final netlists
-7                          4,173                                             yes          scan shift check, final netlists
-Tile chains 0 to 6         385 each                                          yes          scan shift check, final netlists
-Tile chain 7               384                                               no           scan shift check, final netlists
+0, 1, 2, 4, 6              4,180                                             no           scan shift check, record 021
+3, 5                       4,181                                             yes          scan shift check, record 021
+7                          4,173                                             yes          scan shift check, record 021
+Tile chains 0 to 6         385 each                                          yes          scan shift check, record 021
+Tile chain 7               384                                               no           scan shift check, record 021
 =========================  ================================================  ===========  ==================================
 
 A full load takes 4,181 shift cycles, 41.8 us at 10 ns.
@@ -415,9 +420,7 @@ of its corner and nothing else of the block, and its worst port paths must
 agree with sign-off's within 3 ps.
 Where sign-off's worst path of a check lies inside the block, the model can't
 show it, and its own worst port path must then be no worse.
-The results on the layouts of release 1.1 (record 015, and the same figures
-in record 019, after the false path at the tiles' ``scan_in`` pins was
-carried into the models) were:
+The results on the layouts of release 1.1 (record 021) were:
 
 =====================================  ======================================================================
 Read-back                              Result
@@ -429,29 +432,28 @@ by the layout tool                     signal pins (2,735 at the top, 411 in the
                                        and VSS. The top's LEF blocks M1 to M7 over the whole outline with the
                                        eight keep-outs drawn on each layer.
 Each timing model with its corner's    both levels pass at every corner, each run with one corner loaded. The
-functional SDC, by the timer           worst port paths agree with sign-off within 0.9 ps at the top and
-                                       1.2 ps in the tile. Both levels' worst hold paths lie inside them.
-                                       The tile model's worst input hold is 1.3 to 4.8 ps above its own.
+functional SDC, by the timer           worst port paths agree with sign-off within 1.9 ps at the top and
+                                       1.2 ps in the tile. The tile's worst hold paths lie inside it, and
+                                       its model's worst input hold is 1.3 to 4.8 ps above them.
 Each SDC with the netlist and SPEF     every mode and corner of both levels reads without a warning and
 alone, by the timer                    leaves no endpoint unconstrained. Setup and hold slacks agree with
-                                       sign-off within 0.14 ps.
+                                       sign-off within 0.70 ps at the top and 0.001 ps in the tile.
 Each ``_pg.v`` linked to the LEF       both levels pass. Every pin that the LEFs mark ``USE POWER`` or
-views, by the layout tool              ``USE GROUND`` is on VDD or VSS, 104,536 at the top (52,254 cells,
+views, by the layout tool              ``USE GROUND`` is on VDD or VSS, 105,638 at the top (52,805 cells,
                                        six SRAMs and eight tiles) and 24,870 in the tile (12,435 cells).
 =====================================  ======================================================================
 
 The top's models of release 1.1 against sign-off, in ps. Sign-off's worst
-hold now lies inside the top, on a scan hop, and each model's worst input
-hold (on ``tms``) is compared with it. Sign-off reads 20.1 ps at FF on
-``tms`` itself, so the FF model is about 10 ps pessimistic on that port.
+hold lies on an input port at every corner, so each model's worst input
+hold is compared with it directly.
 
 =============  ==================  ==================  ==================
 Port path      SS model, sign-off  TT model, sign-off  FF model, sign-off
 =============  ==================  ==================  ==================
-Input setup    31.72, 31.89        140.16, 140.63      196.50, 196.50
-Input hold     32.57, 33.36        19.94, 20.60        10.00, 10.81
-Output setup   155.60, 155.88      243.10, 243.35      284.41, 284.84
-Output hold    114.89, 114.92      75.02, 75.01        52.32, 52.36
+Input setup    34.96, 35.23        146.47, 145.99      202.56, 202.47
+Input hold     34.35, 34.34        21.97, 21.52        10.26, 10.60
+Output setup   148.08, 148.15      230.02, 230.88      275.24, 277.09
+Output hold    121.62, 121.80      78.52, 79.14        54.08, 54.39
 =============  ==================  ==================  ==================
 
 The following were not checked:
@@ -494,32 +496,55 @@ The 1.2 GHz grade
 
 Release 1.2 is the same router built for a ``clk_core`` of 0.833 ns, as the
 speed grade specification describes.
-It drops into the same place as release 1.1: the outline, the pins, the
-tile placement, the bump sites and the keep-outs are the same, and the
-grade's LEF gives the same pin shapes.
+It takes the same place as release 1.1: the outline, the tile placement,
+the bump sites and the keep-outs are the same, and so are the
+``proc_data``, ``clk_core`` and ``scan_out`` pins.
+The grade's own pin placement puts most of the other east and west pins at
+other positions along the same edges, as the table below gives, so the
+chip must route those pins to the grade's LEF.
 Everything above holds for the grade except what this section gives.
-Both grade levels are signed off at 0.833 ns (record 018).
+Both grade levels are signed off at 0.833 ns (record 021).
+
+==============================================  =====  ====================  ====================  ==================
+Pins                                            Side   Release 1.1, y (um)   Grade, y (um)         At other positions
+==============================================  =====  ====================  ====================  ==================
+``trace_lane[255:0]`` (tiles 0 to 3)            east   64.528 to 80.172      64.528 to 80.172      250 of 256
+``trace_step[15:0]``                            east   59.532 to 61.456      59.532 to 61.456      9 of 16
+``trace_lane[511:256]`` (tiles 4 to 7)          east   40.848 to 56.652      40.812 to 56.464      251 of 256
+``scan_en``, ``test_mode``                      west   62.316 and 62.352     62.700 and 64.908     2 of 2
+``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``  west   66.060 to 67.884      83.436 to 86.316      5 of 5
+``rst_n``, ``scan_in[7:0]``                     west   69.008 to 81.040      80.656 to 82.668      4 of 9
+``pkt_in_*``                                    west   74.768 to 91.500      74.000 to 89.964      67 of 67
+``pkt_out_*``                                   west   102.636 to 113.868    95.376 to 113.296     66 of 67
+==============================================  =====  ====================  ====================  ==================
 
 ``make handoff GRADE=1200`` writes the grade's views into
 ``build/handoff_1200/LEVEL/`` with the same file names as the release's.
-The grade's Liberty models are those of its own layouts at 0.833 ns, with
-SLVT cells inside the top: the clock spine (trunk, taps, tile taps and
-balancing delay cells) and some cells on the packet-input paths, from the
-top's threshold-voltage ECO.
+The grade's Liberty models are those of its own layouts at 0.833 ns.
+The grade's top holds 5,340 SLVT cells: 2,698 of its 2,719 port buffers,
+2,035 repair and hold buffers, 563 logic cells, and the 40 cells of the
+clock spine (trunk, taps, tile taps and balancing delay cells), which the
+top's threshold-voltage ECO made SLVT.
 
 ======================================  ========================  ==========================  ==============================
 Figure                                  Release 1.1               1.2 GHz grade               Run
 ======================================  ========================  ==========================  ==============================
 ``clk_core`` period                     0.943 ns                  0.833 ns                    constraints
-Setup at SS, top, func and mbist        31.9 ps                   3.4 ps                      top sign-off, record 018
-Hold at FF, top, every mode             10.8 ps                   12.9 ps (goal 10 ps)        top sign-off, record 018
-Hold at TT, top, every mode             20.6 ps                   21.2 ps                     top sign-off, record 018
-Setup at SS and hold at FF, tile        46.8 ps and 12.6 ps       18.1 ps and 13.4 ps         tile sign-off, record 018
-SLVT share, tile and top                0% and 0%                 0% and 10.7%                ``make targets GRADE=1200``
-Power at the peak window, tile          5.51 mW                   6.23 mW                     tile sign-off, record 018
-Power at the peak window, top           123.9 mW                  140.7 mW                    top sign-off, record 018
-Drop, tile, worst feed pattern          0.581% (limit 0.6%)       0.778% (limit 0.8%)         ``make tile-ir-feeds``
-Drop, top                               1.127% (limit 1.8%)       1.279% (limit 1.6%)         top sign-off, record 018
+Setup at SS, top, func and mbist        35.2 ps                   2.4 ps                      top sign-off, record 021
+Hold at FF, top, every mode             10.6 ps                   10.2 ps (goal 10 ps)        top sign-off, record 021
+Hold at TT, top, every mode             21.5 ps                   18.4 ps                     top sign-off, record 021
+Setup at SS and hold at FF, tile        46.8 ps and 12.6 ps       18.1 ps and 13.4 ps         tile sign-off, record 021
+SLVT share, tile and top                0% and 0%                 0% and 10.3%                ``make targets``, record 021
+Power at the peak window, tile          5.51 mW                   6.23 mW                     tile sign-off, record 021
+Power at the peak window, top           123.5 mW                  140.3 mW                    top sign-off, record 021
+Drop, tile, worst feed pattern          0.581% (limit 0.6%)       0.778% (limit 0.8%)         ``make tile-ir-feeds``,
+                                                                                              record 021
+Drop, top                               1.128% (limit 1.8%)       1.275% (limit 1.6%)         top sign-off, record 021
+Top scan chains, flops                  4,180 (0, 1, 2, 4, 6),    4,181 (0 to 5), 4,175 (6),  scan shift check, record 021
+                                        4,181 (3, 5), 4,173 (7)   4,174 (7)
+Top scan chains, inverting              3, 5 and 7                0 to 6                      scan shift check, record 021
+BIST start to done read back            3,224 cycles, 6 polls     3,122 cycles (2.60 us),     BIST check on the final top
+                                                                  5 polls                     netlist, record 021
 ======================================  ========================  ==========================  ==============================
 
 The top's power at the peak window counts each SRAM at its Liberty power
@@ -529,21 +554,41 @@ The packet inputs are the grade's tightest paths.
 At 0.833 ns they keep 283 ps of the cycle after their 520 ps budget, and
 sign-off's derates act on the whole clock latency at a port, since a port's
 budget counts from the reference register with no common-path credit.
-The grade's top keeps 3.4 ps of setup at SS on them (``pkt_in_tvalid`` into
-``u_rx.in_ready``) and at least 12.9 ps of hold at FF with the 0 ps early
-budget, so an input that arrives later than the 520 ps budget, or earlier
-than the clock edge, is not covered.
-The ECO that closed them made the top's clock spine SLVT, so the reference
-register's late arrival at SS is 446.4 ps, against 581.5 ps before it; the
-tile pins are fed from the same spine and keep their balance with the top's
-taps.
+The grade's top keeps 2.4 ps of setup at SS on them (``pkt_in_tvalid`` into
+``u_rx.header_expected``) and at least 10.2 ps of hold at FF with the 0 ps
+early budget, so an input that arrives later than the 520 ps budget, or
+earlier than the clock edge, is not covered.
+The top's threshold-voltage ECO made its clock spine SLVT, which brings the
+reference register's late arrival at SS to 439.4 ps, against 573.9 ps with
+the spine in RVT.
+The tile pins are fed from the same spine and keep their balance with the
+top's taps.
+The ECO's last step put 16 delay cells (``HB1xp67`` in RVT, LVT or SLVT) on
+the packet-input paths that were still short of hold, where setup left room
+for them.
 The other budgets (``proc_data``, ``trace_lane``, ``trace_step``, JTAG and
 scan) are met as in the release.
 
-The grade's top models have the same limits as the release's.
-Their worst port paths agree with sign-off's within 0.5 ps, except hold
-at TT, where the model reads 18.9 ps against sign-off's 21.2 ps, and hold
-at FF, whose worst path at sign-off lies inside the top (record 019).
+The grade's top models have the same limits as the release's, but they
+fail their read-back at every corner, so the grade's hand-off is not
+complete (record 021).
+At SS and TT the model's worst input hold, on ``pkt_out_tready``, lies
+7.3 ps and 5.2 ps below sign-off's, and at TT and FF its worst output setup,
+on ``pkt_in_tready``, lies 4.2 ps and 3.6 ps below, against the 3 ps that
+the read-back allows.
+In each of these the model reads less slack than sign-off.
+Every other read-back of the grade's views passes, the tile's models among
+them.
+
+=============  ==================  ==================  ==================
+Port path      SS model, sign-off  TT model, sign-off  FF model, sign-off
+=============  ==================  ==================  ==================
+Input setup    2.74, 2.40          80.20, 82.76        118.81, 120.79
+Input hold     18.07, 25.40        13.15, 18.38        9.63, 10.22
+Output setup   83.19, 84.21        142.34, 146.56      172.83, 176.41
+Output hold    91.99, 92.73        63.08, 63.34        46.00, 46.41
+=============  ==================  ==================  ==================
+
 In functional mode the top's ``scan_in`` ports have no timing arcs,
 because the only paths from them end at the tiles' ``scan_in`` pins, which
 functional mode drops.
