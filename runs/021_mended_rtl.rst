@@ -70,8 +70,9 @@ listing times them, and the selection falls back to the input nearest the
 register whose setup leaves room. The list holds 941 cells, 9 of them
 before a gate input, and none under 66.3 ps of setup at SS.
 
-The ECO placed all 941 cells on fill beside their loads, rerouted 1,876
-nets and kept the rest of the layout frozen. Its whole sign-off:
+The ECO placed all 941 cells on fill beside their loads and routed the
+1,876 nets whose pins changed (sign-off's frozen check counts 1,881 nets
+rerouted), and kept the rest of the layout frozen. Its whole sign-off:
 
 .. code-block:: text
 
