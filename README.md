@@ -147,8 +147,9 @@ where it says so:
 Release 1.1 is release 1.0's layout flow run on the mended RTL, with a hold
 ECO on the routed top that puts an `HB1xp67` delay cell before each of 941
 pins: each port path's register or tile pin that had less than 14 ps of
-hold at FF (791 of them the tiles' processor inputs, the rest the packet
-ports' registers and `tdi` into the TAP), or, where the register lacks
+hold at FF or TT (791 of them the tiles' processor inputs, 148 the packet
+ports' registers and one `tdi` into the TAP) and the one register path
+under 10 ps, or, where the register lacks
 setup room for the cell, a gate input of that hold path that has it (nine
 cells, for `pkt_out_tready` into `u_tx.out_data` and `pkt_in_tvalid` into
 `u_rx.count[1]` and `u_rx.in_ready`). `make top-eco-list` renews the list
