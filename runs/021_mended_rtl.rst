@@ -165,7 +165,12 @@ The grade: the working checkout at ``786060a`` ran ``make signoff-1200``:
 
 The release's run took 84 minutes with the layouts built and ended with
 status 0: every own check passed, each check with a planted fault saw it
-fail, and all 35 hand-off views passed their read-backs. The grade's run
+fail, and all 35 hand-off views passed their read-backs. In the same clone,
+``make handoff-test`` with the ECO's layout and database named
+(``TOP_LAYOUT=build/trace_router_eco``) ended with ``every read-back
+refused its fault`` (77 s). Run without them it stopped at its slow-model
+fault, which reads release 1.0's top sign-off report, and no such run
+exists on the new database. The grade's run
 took 83 minutes and ended with ``signoff-1200: failed: own-checks``, on
 the top's three timing models, whose read-back allows 3 ps:
 
