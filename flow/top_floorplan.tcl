@@ -233,8 +233,40 @@ set_io_pin_constraint -pin_names $south_lanes -region right:[expr {$spine_y0 + 0
 set_io_pin_constraint -pin_names [lmap port [get_ports {trace_step[*]}] { get_name $port }] \
   -region right:[expr {$spine_mid - 1.0}]-[expr {$spine_mid + 1.0}]
 set west_ports [get_ports {pkt_* tck tms tdi trst_n tdo rst_n scan_* test_mode}]
-set_io_pin_constraint -pin_names [lmap port $west_ports { get_name $port }] -region left:*
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+if {[info exists ::env(TOP_PIN_TABLE)] && $::env(TOP_PIN_TABLE) ne ""} {
+  # A grade keeps release 1.1's pins: each pin not placed above gets the
+  # layer, box and status that the table gives, as release 1.1's floorplan
+  # placed it.
+  set table [open $::env(TOP_PIN_TABLE)]
+  set placed 0
+  foreach line [split [read $table] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#" || [string match "pin\t*" $line]} {
+      continue
+    }
+    lassign [split $line "\t"] name layer x0 y0 x1 y1 status
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "floorplan: the pin table names $name, which the netlist lacks"
+    }
+    if {[llength [$bterm getBPins]]} {
+      continue
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus $status
+    incr placed
+  }
+  close $table
+  foreach bterm [$block getBTerms] {
+    if {![llength [$bterm getBPins]]} {
+      error "floorplan: pin [$bterm getName] is not in the pin table"
+    }
+  }
+  stage_note "$placed pins placed from $::env(TOP_PIN_TABLE)"
+} else {
+  set_io_pin_constraint -pin_names [lmap port $west_ports { get_name $port }] -region left:*
+  place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+}
 
 write_def $results/1_floorplan.def
 stage_note "floorplan written to $results/1_floorplan.def"

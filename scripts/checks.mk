@@ -222,10 +222,39 @@ targets-test: $(TILE_FINAL_DEF) $(TILE_FINAL_GDS) $(TOP_PLACED_DEF)
 	  grep -q "$$fault" $(CHECKS_BUILD)/target_faults/make.log || { echo "missed: $$fault"; exit 1; }; done
 	@echo "targets: every planted fault found"
 
-# Every project check, and each one's failure on a bad input
-checks: scan-shift-tile scan-shift-top bist-gate reset-x reset-x-gate targets
+# The routed top's signal pins against the table of release 1.1's pins,
+# which every release and grade keeps
+TOP_PIN_TABLE_FILE = flow/top_pins.tsv
+.PHONY: top-pins top-pins-test
+top-pins: $(TOP_FINAL_DEF) $(TOP_PIN_TABLE_FILE) scripts/top_pins.py
+	@echo "== top pins: $(TOP_FINAL_DEF) against $(TOP_PIN_TABLE_FILE)"
+	@python3 scripts/top_pins.py check $(TOP_FINAL_DEF) $(TOP_PIN_TABLE_FILE)
 
-checks-test: scan-shift-test bist-gate-test reset-x-test reset-x-gate-test targets-test
+# The check must fail on a table with one pin moved by a micron and on one
+# with a pin left out
+top-pins-test: $(TOP_FINAL_DEF) $(TOP_PIN_TABLE_FILE) scripts/top_pins.py
+	@echo "== top pins against tables with a moved and a missing pin"
+	@mkdir -p $(CHECKS_BUILD)/top_pins_fault
+	@awk -F '\t' -v OFS='\t' '$$1 == "pkt_in_tvalid" { $$4 += 1000; $$6 += 1000 } { print }' $(TOP_PIN_TABLE_FILE) \
+	  > $(CHECKS_BUILD)/top_pins_fault/moved.tsv
+	@grep -v '^tdo	' $(TOP_PIN_TABLE_FILE) > $(CHECKS_BUILD)/top_pins_fault/missing.tsv
+	@if python3 scripts/top_pins.py check $(TOP_FINAL_DEF) $(CHECKS_BUILD)/top_pins_fault/moved.tsv \
+	  > $(CHECKS_BUILD)/top_pins_fault/moved.log 2>&1; then \
+	  cat $(CHECKS_BUILD)/top_pins_fault/moved.log; echo "top pins: passed a moved pin"; exit 1; fi
+	@grep -q '^top pins: pkt_in_tvalid is' $(CHECKS_BUILD)/top_pins_fault/moved.log \
+	  && grep '^top pins: FAIL .*: 1 of ' $(CHECKS_BUILD)/top_pins_fault/moved.log \
+	  || { cat $(CHECKS_BUILD)/top_pins_fault/moved.log; echo "top pins: the moved pin was not the one found"; exit 1; }
+	@if python3 scripts/top_pins.py check $(TOP_FINAL_DEF) $(CHECKS_BUILD)/top_pins_fault/missing.tsv \
+	  > $(CHECKS_BUILD)/top_pins_fault/missing.log 2>&1; then \
+	  cat $(CHECKS_BUILD)/top_pins_fault/missing.log; echo "top pins: passed a pin missing from the table"; exit 1; fi
+	@grep '^top pins: 1 pins of the layout missing from the table, such as tdo$$' $(CHECKS_BUILD)/top_pins_fault/missing.log \
+	  || { cat $(CHECKS_BUILD)/top_pins_fault/missing.log; echo "top pins: the missing pin was not the one found"; exit 1; }
+	@echo "top pins: the moved and the missing pin fail the check"
+
+# Every project check, and each one's failure on a bad input
+checks: scan-shift-tile scan-shift-top bist-gate reset-x reset-x-gate targets top-pins
+
+checks-test: scan-shift-test bist-gate-test reset-x-test reset-x-gate-test targets-test top-pins-test
 
 # TCK cycles of the done transfer in which the bench's crossings run puts
 # its core and TAP resets, from a monitor beside the bench, at the period
