@@ -25,11 +25,14 @@ TOP_TILE_LEF = $(TOP_TILE_VIEW_DIR)/trace_tile.lef
 TOP_TILE_LIB = $(TOP_TILE_VIEW_DIR)/trace_tile_SS.lib
 TOP_CORNERS = SS TT FF
 
+# A grade places its pins from the table of release 1.1's pins
+TOP_PIN_TABLE = $(if $(GRADE),flow/top_pins.tsv)
+
 TOP_ENV = TOP_RESULTS=$(TOP_BUILD) TOP_NETLIST=$(TOP_BUILD)/synth/synth.v \
-  TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_TILE_LIB=$(TOP_TILE_LIB)
+  TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_TILE_LIB=$(TOP_TILE_LIB) TOP_PIN_TABLE=$(TOP_PIN_TABLE)
 TOP_LAYOUT_SCRIPTS = flow/top_read.tcl $(TOP_SDC) $(TOP_SETTINGS)
 
-.PHONY: top-synth top-tile-views top-floorplan top-place top-picture top-flow top-report top-scan-check \
+.PHONY: top-synth top-tile-views top-pin-table top-floorplan top-place top-picture top-flow top-report top-scan-check \
   top-scan-check-test top-early
 
 # Run one layout step, keep its log and show its own lines
@@ -67,7 +70,8 @@ $(addprefix $(TOP_TILE_VIEWS)/,trace_tile.lef $(foreach corner,$(TOP_CORNERS),tr
 top-tile-views: $(TOP_TILE_LEF) $(foreach corner,$(TOP_CORNERS),$(TOP_TILE_VIEW_DIR)/trace_tile_$(corner).lib)
 
 # Floorplan, pins, taps and power grid
-$(TOP_BUILD)/1_floorplan.def: flow/top_floorplan.tcl $(TOP_LAYOUT_SCRIPTS) $(TOP_BUILD)/synth/synth.v $(TOP_TILE_LEF)
+$(TOP_BUILD)/1_floorplan.def: flow/top_floorplan.tcl $(TOP_LAYOUT_SCRIPTS) $(TOP_BUILD)/synth/synth.v $(TOP_TILE_LEF) \
+  $(TOP_PIN_TABLE)
 	$(call top_layout,flow/top_floorplan.tcl,floorplan)
 
 $(TOP_BUILD)/2_pdn.def: flow/top_pdn.tcl flow/top_bumps.tcl $(TOP_LAYOUT_SCRIPTS) $(TOP_BUILD)/1_floorplan.def
@@ -244,6 +248,12 @@ signoff/trace_router.bumps.toml: $(TOP_BUILD)/2_pdn.def flow/top_power_sources.t
 	@cp $(TOP_BUILD)/power_sources.toml $@
 
 top-power-sources: signoff/trace_router.bumps.toml
+
+# Table of the pins as the floorplan placed them, which a grade keeps
+flow/top_pins.tsv: $(TOP_BUILD)/1_floorplan.def scripts/top_pins.py
+	@python3 scripts/top_pins.py table $< $@
+
+top-pin-table: flow/top_pins.tsv
 else
 # A grade keeps the release's grid and bumps, and its sign-off reads the
 # release's feed points, so the grade's own must equal them
@@ -252,6 +262,10 @@ top-power-sources: $(TOP_BUILD)/2_pdn.def flow/top_power_sources.tcl flow/top_bu
 	@cmp $(TOP_BUILD)/power_sources.toml signoff/trace_router.bumps.toml \
 	  || { echo "the grade's bump feed points differ from the release's"; exit 1; }
 	@echo "bumps: the grade's feed points equal the release's"
+
+# A grade's floorplan must hold the table's pins
+top-pin-table: $(TOP_BUILD)/1_floorplan.def scripts/top_pins.py flow/top_pins.tsv
+	@python3 scripts/top_pins.py check $< flow/top_pins.tsv
 endif
 
-top-layout: top-gds top-route-picture top-power-sources
+top-layout: top-gds top-route-picture top-power-sources top-pin-table
