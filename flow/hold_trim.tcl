@@ -20,6 +20,62 @@ proc hold_slack_through {pins} {
   tcl::mathfunc::min {*}$worst
 }
 
+# Sinking a hold buffer
+# A hold buffer ahead of a fanout pads every branch, the long ones too.
+# Where the settings set hold_sink, a buffer that can't go is put back
+# past its single load and the buffers that it feeds, at the first net
+# with several loads behind it, driving only those through which hold would miss
+# hold_margin ps without it, placed at that net's driver. Returns 1 where
+# that holds hold through them and leaves at least one load free, else 0
+# with the design as before.
+proc is_buffer_pin {pin} {
+  regexp {^(BUF|HB)} [get_property [get_cells -of_objects $pin] ref_name]
+}
+
+proc sink_hold_buffer {name master loads location hold_margin} {
+  # The buffer's own loads, which now share its input's net with any
+  # others there, and past a single buffer load the loads of its output
+  set net [get_nets -of_objects [lindex $loads 0]]
+  set net_loads $loads
+  for {set step 0} {$step < 8} {incr step} {
+    if {[llength $net_loads] != 1 || ![is_buffer_pin [lindex $net_loads 0]]} {
+      break
+    }
+    set cell [get_full_name [get_cells -of_objects [lindex $net_loads 0]]]
+    set net [get_nets -of_objects [get_pins -of_objects [get_cells $cell] -filter "direction == output"]]
+    set net_loads [get_pins -of_objects $net -filter "direction == input"]
+  }
+  if {[llength $net_loads] < 2} {
+    return 0
+  }
+  set short {}
+  foreach pin $net_loads {
+    if {[hold_slack_through $pin] < $hold_margin * 1e-12} {
+      lappend short $pin
+    }
+  }
+  if {![llength $short] || [llength $short] == [llength $net_loads]} {
+    return 0
+  }
+  # Place it at the driver of that net
+  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+  if {$driver ne ""} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set box [[$block findInst [get_full_name [get_cells -of_objects $driver]]] getBBox]
+    set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  }
+  insert_buffer -buffer_cell $master -net $net -load_pins $short \
+    -location $location -buffer_name ${name}_sunk -net_name ${name}_sunk
+  set sunk [get_full_name [get_cells -of_objects [get_pins -of_objects \
+    [get_nets -of_objects [lindex $short 0]] -filter "direction == output"]]]
+  if {[hold_slack_through $short] >= $hold_margin * 1e-12} {
+    return 1
+  }
+  remove_buffers [list $sunk]
+  return 0
+}
+
 proc trim_hold_buffers {trim_slack hold_margin} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -54,6 +110,10 @@ proc trim_hold_buffers {trim_slack hold_margin} {
         continue
       }
       if {[hold_slack_through $loads] >= $hold_margin * 1e-12} {
+        incr trimmed
+        continue
+      }
+      if {[info exists ::hold_sink] && [sink_hold_buffer $name $master $loads $location $hold_margin]} {
         incr trimmed
         continue
       }
