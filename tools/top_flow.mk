@@ -169,7 +169,7 @@ $(TOP_BUILD)/4_1_cts.odb: flow/top_cts.tcl $(TOP_ROUTE_SCRIPTS) $(TOP_BUILD)/3_3
 $(TOP_BUILD)/4_2_cts_repair.odb: flow/top_cts_repair.tcl $(TOP_ROUTE_SCRIPTS) $(TOP_BUILD)/4_1_cts.odb
 	$(call top_route_stage,flow/top_cts_repair.tcl,cts_repair)
 
-$(TOP_BUILD)/5_groute.odb: flow/top_groute.tcl $(TOP_ROUTE_SCRIPTS) $(TOP_BUILD)/4_2_cts_repair.odb
+$(TOP_BUILD)/5_groute.odb: flow/top_groute.tcl flow/hold_trim.tcl $(TOP_ROUTE_SCRIPTS) $(TOP_BUILD)/4_2_cts_repair.odb
 	$(call top_route_stage,flow/top_groute.tcl,groute)
 	@grep -E 'Total|overflow' $(TOP_LOGS)/groute.log | tail -4
 
