@@ -13,9 +13,20 @@
 #    the latency and its derates shrink while the taps stay balanced;
 # 2. cells on each packet-input path whose setup slack at SS is below the
 #    setup target, one at a time in path order, each kept only while hold
-#    through it stays at or above the hold target at every loaded corner.
+#    through it stays at or above the hold target at every loaded corner,
+#    then on paths still within 1 ps of failing setup while hold keeps
+#    1 ps over the goal;
+# 3. cells on each packet-input path short of the hold target, one flavor
+#    slower while setup keeps its target, then on paths still within 1 ps
+#    of the hold goal while setup keeps 1 ps;
+# 4. delay cells, which top_eco.tcl adds on the routed database: one on
+#    each packet-input path still short of hold, before the input that
+#    leaves the most margin, with a hold buffer on the path swapped to the
+#    fastest flavor first where only that makes room.
 # Slack comes from the kit's extraction rules with the platform's via
-# resistances, in functional mode. This plan runs in OpenROAD itself, whose
+# resistances, in functional mode. A path that keeps hold but no room for a
+# delay cell short of the hold goal is named in the log, and one that
+# misses hold stops the plan. This plan runs in OpenROAD itself, whose
 # extraction is the one that sign-off runs: the layout tool's own extractor
 # gave the routed top 9% more wire capacitance in all (19% on a packet
 # input's net), and a first version of this plan run in the layout tool read
@@ -154,61 +165,68 @@ port_slack spine
 # 2. Cells on the packet-input paths short of setup
 # Each round first takes the short paths' cells as names, since a swap
 # retimes the design and leaves earlier path objects stale.
-set refused [dict create]
 set path_swaps 0
-for {set round 0} {$round < 12} {incr round} {
-  set short_paths {}
-  foreach path [find_timing_paths -from $packet_inputs -path_delay max -corner SS \
-    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $eco_setup_target] {
-    if {[get_property $path slack] >= $eco_setup_target} {
-      continue
+set refused_count 0
+# A first pass keeps the targets. Where a path is then still within 1 ps of
+# failing setup, a second pass swaps on it while hold keeps 1 ps over
+# the goal.
+foreach {setup_floor hold_floor} [list $eco_setup_target $eco_hold_target 1 [expr {$eco_hold_goal + 1}]] {
+  set refused [dict create]
+  for {set round 0} {$round < 12} {incr round} {
+    set short_paths {}
+    foreach path [find_timing_paths -from $packet_inputs -path_delay max -corner SS \
+      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $setup_floor] {
+      if {[get_property $path slack] >= $setup_floor} {
+        continue
+      }
+      # From the register back to the port: the logic next to the register
+      # gains more setup for the hold that it gives up than a hold buffer
+      set cells {}
+      foreach point [lreverse [get_property $path points]] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+          continue
+        }
+        lappend cells [get_full_name [get_cells -of_objects $pin]]
+      }
+      lappend short_paths $cells
     }
-    # From the register back to the port: the logic next to the register
-    # gains more setup for the hold that it gives up than a hold buffer
-    set cells {}
-    foreach point [lreverse [get_property $path points]] {
-      set pin [get_property $point pin]
-      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
-        continue
+    set changed 0
+    foreach cells $short_paths {
+      foreach name $cells {
+        if {[dict exists $refused $name]} {
+          continue
+        }
+        set inst [$block findInst $name]
+        if {[regexp {^(SDF|DFF|ICG|DHL|DLL|ASYNC)} [[$inst getMaster] getName]]} {
+          continue
+        }
+        set cell [fast_cell $inst]
+        if {$cell eq ""} {
+          continue
+        }
+        set old [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+        replace_cell [get_cells $name] $cell
+        set hold [hold_through [get_pins -of_objects [get_cells $name] -filter "direction == output"]]
+        if {$hold ne "" && $hold < $hold_floor} {
+          replace_cell [get_cells $name] $old
+          dict set refused $name 1
+          continue
+        }
+        lappend swaps [list $name [get_property $old name] [get_property $cell name]]
+        incr path_swaps
+        set changed 1
+        # One swap a path in each round, so that the next round sees its gain
+        break
       }
-      lappend cells [get_full_name [get_cells -of_objects $pin]]
     }
-    lappend short_paths $cells
-  }
-  set changed 0
-  foreach cells $short_paths {
-    foreach name $cells {
-      if {[dict exists $refused $name]} {
-        continue
-      }
-      set inst [$block findInst $name]
-      if {[regexp {^(SDF|DFF|ICG|DHL|DLL|ASYNC)} [[$inst getMaster] getName]]} {
-        continue
-      }
-      set cell [fast_cell $inst]
-      if {$cell eq ""} {
-        continue
-      }
-      set old [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
-      replace_cell [get_cells $name] $cell
-      set hold [hold_through [get_pins -of_objects [get_cells $name] -filter "direction == output"]]
-      if {$hold ne "" && $hold < $eco_hold_target} {
-        replace_cell [get_cells $name] $old
-        dict set refused $name 1
-        continue
-      }
-      lappend swaps [list $name [get_property $old name] [get_property $cell name]]
-      incr path_swaps
-      set changed 1
-      # One swap a path in each round, so that the next round sees its gain
+    if {!$changed} {
       break
     }
   }
-  if {!$changed} {
-    break
-  }
+  set refused_count [expr {$refused_count + [dict size $refused]}]
 }
-stage_note "eco: $path_swaps cells on the packet-input paths swapped to the $eco_flavor flavor, [dict size $refused] kept for hold"
+stage_note "eco: $path_swaps cells on the packet-input paths swapped to the $eco_flavor flavor, $refused_count kept for hold"
 
 # 3. Cells on the packet-input paths short of hold
 # The faster clock spine moves the reference register too, and a few
@@ -227,64 +245,70 @@ proc setup_through {pins} {
   tcl::mathfunc::min {*}$worst
 }
 set slower_flavor {SL L L R}
-set held [dict create]
 set hold_swaps 0
-for {set round 0} {$round < 12} {incr round} {
-  set short_paths {}
-  foreach corner_name [lrange $corners 1 end] {
-    foreach path [find_timing_paths -from $packet_inputs -path_delay min -corner $corner_name \
-      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $eco_hold_target] {
-      if {[get_property $path slack] >= $eco_hold_target} {
-        continue
-      }
-      set cells {}
-      foreach point [lreverse [get_property $path points]] {
-        set pin [get_property $point pin]
-        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+set held_count 0
+# A first pass keeps the targets. Where a path is then still within 1 ps of
+# the hold goal, a second pass swaps on it while setup keeps 1 ps.
+foreach {hold_floor setup_floor} [list $eco_hold_target $eco_setup_target [expr {$eco_hold_goal + 1}] 1] {
+  set held [dict create]
+  for {set round 0} {$round < 12} {incr round} {
+    set short_paths {}
+    foreach corner_name [lrange $corners 1 end] {
+      foreach path [find_timing_paths -from $packet_inputs -path_delay min -corner $corner_name \
+        -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $hold_floor] {
+        if {[get_property $path slack] >= $hold_floor} {
           continue
         }
-        lappend cells [get_full_name [get_cells -of_objects $pin]]
+        set cells {}
+        foreach point [lreverse [get_property $path points]] {
+          set pin [get_property $point pin]
+          if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+            continue
+          }
+          lappend cells [get_full_name [get_cells -of_objects $pin]]
+        }
+        lappend short_paths $cells
       }
-      lappend short_paths $cells
     }
-  }
-  set changed 0
-  foreach cells $short_paths {
-    foreach name $cells {
-      if {[dict exists $held $name]} {
-        continue
+    set changed 0
+    foreach cells $short_paths {
+      foreach name $cells {
+        if {[dict exists $held $name]} {
+          continue
+        }
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(SDF|DFF|ICG|DHL|DLL|ASYNC)} $master]} {
+          continue
+        }
+        if {![regexp {^(.*)_(SL|L)$} $master -> base flavor]} {
+          continue
+        }
+        set slower [lindex [get_lib_cells -quiet */${base}_[dict get $slower_flavor $flavor]] 0]
+        if {$slower eq ""} {
+          continue
+        }
+        set old [lindex [get_lib_cells -quiet */$master] 0]
+        replace_cell [get_cells $name] $slower
+        set setup [setup_through [get_pins -of_objects [get_cells $name] -filter "direction == output"]]
+        if {$setup ne "" && $setup < $setup_floor} {
+          replace_cell [get_cells $name] $old
+          dict set held $name 1
+          continue
+        }
+        lappend swaps [list $name [get_property $old name] [get_property $slower name]]
+        incr hold_swaps
+        set changed 1
+        break
       }
-      set inst [$block findInst $name]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(SDF|DFF|ICG|DHL|DLL|ASYNC)} $master]} {
-        continue
-      }
-      if {![regexp {^(.*)_(SL|L)$} $master -> base flavor]} {
-        continue
-      }
-      set slower [lindex [get_lib_cells -quiet */${base}_[dict get $slower_flavor $flavor]] 0]
-      if {$slower eq ""} {
-        continue
-      }
-      set old [lindex [get_lib_cells -quiet */$master] 0]
-      replace_cell [get_cells $name] $slower
-      set setup [setup_through [get_pins -of_objects [get_cells $name] -filter "direction == output"]]
-      if {$setup ne "" && $setup < $eco_setup_target} {
-        replace_cell [get_cells $name] $old
-        dict set held $name 1
-        continue
-      }
-      lappend swaps [list $name [get_property $old name] [get_property $slower name]]
-      incr hold_swaps
-      set changed 1
+    }
+    if {!$changed} {
       break
     }
   }
-  if {!$changed} {
-    break
-  }
+  set held_count [expr {$held_count + [dict size $held]}]
 }
-stage_note "eco: $hold_swaps cells on the packet-input hold paths swapped one flavor slower, [dict size $held] kept for setup"
+stage_note "eco: $hold_swaps cells on the packet-input hold paths swapped one flavor slower, $held_count kept for setup"
 port_slack after
 report_corner_slack eco_after
 
@@ -330,28 +354,12 @@ foreach corner_name [lrange $corners 1 end] {
   }
 }
 set endpoints [lsort -unique [lmap {inputs slack} $hold_paths {lindex $inputs 0}]]
-set delays [dict create]
-set short_paths [lsort -real -index 0 [lmap {inputs slack} $hold_paths {list $slack $inputs}]]
-foreach short_path $short_paths {
-  lassign $short_path slack inputs
-  set endpoint [lindex $inputs 0]
 
-  # Skip a path that a cell placed for another one lifts far enough
-  set lifted {}
-  foreach pin $inputs {
-    if {[dict exists $delays $pin]} {
-      set lifted [lindex [dict get $delays $pin] 1]
-    }
-  }
-  if {$lifted ne ""} {
-    if {$slack + $lifted < $eco_hold_goal + 1} {
-      eco_fail [format "a path to %s (%.1f ps of hold) gains only %.1f ps from the delay cell on it" $endpoint $slack $lifted]
-    }
-    continue
-  }
-
-  # Take the input and cell with the best least margin over the targets,
-  # or where none fits, over 1 ps of setup and 11 ps of hold
+# Give the input pin and cell with the best least margin over the targets,
+# or over 1 ps of setup and 11 ps of hold, for a path of a given hold slack
+# through the input pins, or nothing where none fits
+proc pick_delay {inputs slack} {
+  global eco_setup_target eco_hold_target eco_hold_goal hold_cells
   set setups [dict create]
   foreach pin $inputs {
     set setup [setup_through [get_pins $pin]]
@@ -375,9 +383,116 @@ foreach short_path $short_paths {
       break
     }
   }
-  # A path that already meets the goal and has no room stays as it is
+  return $best
+}
+
+# Give the worst hold slack over every loaded corner of the paths through
+# pins that end elsewhere than at a given endpoint pin, or nothing
+proc hold_through_except {pins endpoint} {
+  set worst {}
+  foreach corner_name $::corners {
+    foreach path [find_timing_paths -path_delay min -through $pins -corner $corner_name \
+      -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      if {[get_full_name [get_property $path endpoint]] eq $endpoint} {
+        continue
+      }
+      lappend worst [get_property $path slack]
+      break
+    }
+  }
+  if {![llength $worst]} {
+    return {}
+  }
+  tcl::mathfunc::min {*}$worst
+}
+set delays [dict create]
+set short_paths [lsort -real -index 0 [lmap {inputs slack} $hold_paths {list $slack $inputs}]]
+foreach short_path $short_paths {
+  lassign $short_path slack inputs
+  set endpoint [lindex $inputs 0]
+
+  # Skip a path that a cell placed for another one lifts far enough
+  set lifted {}
+  foreach pin $inputs {
+    if {[dict exists $delays $pin]} {
+      set lifted [lindex [dict get $delays $pin] 1]
+    }
+  }
+  if {$lifted ne ""} {
+    if {$slack + $lifted < $eco_hold_goal + 1} {
+      eco_fail [format "a path to %s (%.1f ps of hold) gains only %.1f ps from the delay cell on it" $endpoint $slack $lifted]
+    }
+    continue
+  }
+
+  # Take the input and cell with the best least margin over the targets,
+  # or where none fits, over 1 ps of setup and 11 ps of hold
+  set best [pick_delay $inputs $slack]
+
+  # Where none fits, a hold buffer on the path in RVT or LVT goes to SLVT
+  # first: it gives back about 2.5 ps of setup at SS for each picosecond of
+  # hold at FF that it takes, where a delay cell costs 1.8, so the pair can
+  # fit a window that the delay cell alone can't. The delay cell goes
+  # before that buffer's input, which every path through the buffer
+  # shares, and the swap stands only where the cell then fits and leaves
+  # each of those paths 1 ps over the hold goal.
+  if {$best eq "" && $slack < $eco_hold_goal} {
+    foreach pin $inputs {
+      set name [get_full_name [get_cells -of_objects [get_pins $pin]]]
+      if {![string match hold* $name]} {
+        continue
+      }
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(BUF|HB)\S*_(R|L)$} $master]} {
+        continue
+      }
+      set cell [fast_cell $inst]
+      set old [lindex [get_lib_cells -quiet */$master] 0]
+      replace_cell [get_cells $name] $cell
+      set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+      set others [hold_through_except $output $endpoint]
+      set swapped_slack [hold_through [get_pins $endpoint]]
+      set setup [setup_through [get_pins $pin]]
+      if {$swapped_slack ne "" && $setup ne ""} {
+        foreach {setup_floor hold_floor} [list $eco_setup_target $eco_hold_target 1 [expr {$eco_hold_goal + 1}]] {
+          set best_margin {}
+          foreach {delay_cell gain cost} $hold_cells {
+            set margin [expr {min($setup - $cost - $setup_floor, $swapped_slack + $gain - $hold_floor)}]
+            if {$others ne "" && $others + $gain < $eco_hold_goal + 1} {
+              continue
+            }
+            if {$margin >= 0 && ($best_margin eq "" || $margin > $best_margin)} {
+              set best [list $pin $delay_cell $gain $setup]
+              set best_margin $margin
+            }
+          }
+          if {$best ne ""} {
+            break
+          }
+        }
+      }
+      if {$best ne ""} {
+        lappend swaps [list $name [get_property $old name] [get_property $cell name]]
+        stage_note [format "eco: %s to %s, for a delay cell on the path to %s" $name [get_property $cell name] $endpoint]
+        set slack $swapped_slack
+        break
+      }
+      replace_cell [get_cells $name] $old
+    }
+  }
+
+  # A path that meets hold and has no room stays as it is, named where it
+  # misses the goal; one that misses hold stops the ECO
   if {$best eq "" && $slack >= $eco_hold_goal} {
     stage_note [format "eco: a path to %s keeps %.1f ps of hold, with no room for a delay cell on it" $endpoint $slack]
+    continue
+  }
+  if {$best eq "" && $slack >= 0} {
+    stage_note [format "eco: short of the hold goal: a path to %s keeps %.1f ps of hold, with no room for a delay cell on it" $endpoint $slack]
     continue
   }
   if {$best eq ""} {
