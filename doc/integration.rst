@@ -497,54 +497,49 @@ The 1.2 GHz grade
 Release 1.2 is the same router built for a ``clk_core`` of 0.833 ns, as the
 speed grade specification describes.
 It takes the same place as release 1.1: the outline, the tile placement,
-the bump sites and the keep-outs are the same, and so are the
-``proc_data``, ``clk_core`` and ``scan_out`` pins.
-The grade's own pin placement puts most of the other east and west pins at
-other positions along the same edges, as the table below gives, so the
-chip must route those pins to the grade's LEF.
+the bump sites, the keep-outs and every pin are the same. The grade's
+floorplan places each signal pin from a table of release 1.1's pins,
+and a check compares the routed top with it (record 022).
 Everything above holds for the grade except what this section gives.
-Both grade levels are signed off at 0.833 ns (record 021).
-
-==============================================  =====  ====================  ====================  ==================
-Pins                                            Side   Release 1.1, y (um)   Grade, y (um)         At other positions
-==============================================  =====  ====================  ====================  ==================
-``trace_lane[255:0]`` (tiles 0 to 3)            east   64.528 to 80.172      64.528 to 80.172      250 of 256
-``trace_step[15:0]``                            east   59.532 to 61.456      59.532 to 61.456      9 of 16
-``trace_lane[511:256]`` (tiles 4 to 7)          east   40.848 to 56.652      40.812 to 56.464      251 of 256
-``scan_en``, ``test_mode``                      west   62.316 and 62.352     62.700 and 64.908     2 of 2
-``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``  west   66.060 to 67.884      83.436 to 86.316      5 of 5
-``rst_n``, ``scan_in[7:0]``                     west   69.008 to 81.040      80.656 to 82.668      4 of 9
-``pkt_in_*``                                    west   74.768 to 91.500      74.000 to 89.964      67 of 67
-``pkt_out_*``                                   west   102.636 to 113.868    95.376 to 113.296     66 of 67
-==============================================  =====  ====================  ====================  ==================
+The grade's tile is signed off at 0.833 ns (record 021). The grade's top
+is not: it meets setup and hold at every corner, but misses its 10 ps hold
+goal at FF (record 022).
 
 ``make handoff GRADE=1200`` writes the grade's views into
 ``build/handoff_1200/LEVEL/`` with the same file names as the release's.
 The grade's Liberty models are those of its own layouts at 0.833 ns.
-The grade's top holds 5,340 SLVT cells: 2,698 of its 2,719 port buffers,
-2,035 repair and hold buffers, 563 logic cells, and the 40 cells of the
-clock spine (trunk, taps, tile taps and balancing delay cells), which the
-top's threshold-voltage ECO made SLVT.
+The grade's top holds 6,833 SLVT cells, counted by instance name: 2,699
+of its 2,721 port buffers, 3,359 repair and hold buffers, 723 logic cells,
+and the 52 cells of the clock spine (trunk, taps, tile taps and balancing
+delay cells), which the top's threshold-voltage ECO made SLVT (record 022).
 
 ======================================  ========================  ==========================  ==============================
 Figure                                  Release 1.1               1.2 GHz grade               Run
 ======================================  ========================  ==========================  ==============================
 ``clk_core`` period                     0.943 ns                  0.833 ns                    constraints
-Setup at SS, top, func and mbist        35.2 ps                   2.4 ps                      top sign-off, record 021
-Hold at FF, top, every mode             10.6 ps                   10.2 ps (goal 10 ps)        top sign-off, record 021
-Hold at TT, top, every mode             21.5 ps                   18.4 ps                     top sign-off, record 021
+Setup at SS, top, func and mbist        35.2 ps                   1.1 ps                      top sign-off, records 021
+                                                                                              and 022
+Hold at FF, top, every mode             10.6 ps                   7.0 ps (goal 10 ps,         top sign-off, records 021
+                                                                  missed)                     and 022
+Hold at TT, top, every mode             21.5 ps                   20.2 ps                     top sign-off, records 021
+                                                                                              and 022
 Setup at SS and hold at FF, tile        46.8 ps and 12.6 ps       18.1 ps and 13.4 ps         tile sign-off, record 021
-SLVT share, tile and top                0% and 0%                 0% and 10.3%                ``make targets``, record 021
+SLVT share, tile and top                0% and 0%                 0% and 12.8%                ``make targets``, records
+                                                                                              021 and 022
 Power at the peak window, tile          5.51 mW                   6.23 mW                     tile sign-off, record 021
-Power at the peak window, top           123.5 mW                  140.3 mW                    top sign-off, record 021
+Power at the peak window, top           123.5 mW                  141.8 mW                    top sign-off, records 021
+                                                                                              and 022
 Drop, tile, worst feed pattern          0.581% (limit 0.6%)       0.778% (limit 0.8%)         ``make tile-ir-feeds``,
-                                                                                              record 021
-Drop, top                               1.128% (limit 1.8%)       1.275% (limit 1.6%)         top sign-off, record 021
-Top scan chains, flops                  4,180 (0, 1, 2, 4, 6),    4,181 (0 to 5), 4,175 (6),  scan shift check, record 021
-                                        4,181 (3, 5), 4,173 (7)   4,174 (7)
-Top scan chains, inverting              3, 5 and 7                0 to 6                      scan shift check, record 021
+                                                                                              records 021 and 022
+Drop, top                               1.128% (limit 1.8%)       1.285% (limit 1.6%)         top sign-off, records 021
+                                                                                              and 022
+Top scan chains, flops                  4,180 (0, 1, 2, 4, 6),    the same as release 1.1     scan shift check, records
+                                        4,181 (3, 5), 4,173 (7)                               021 and 022
+Top scan chains, inverting              3, 5 and 7                3, 5 and 7                  scan shift check, records
+                                                                                              021 and 022
 BIST start to done read back            3,224 cycles, 6 polls     3,122 cycles (2.60 us),     BIST check on the final top
-                                                                  5 polls                     netlist, record 021
+                                                                  5 polls                     netlist, records 021 and
+                                                                                              022
 ======================================  ========================  ==========================  ==============================
 
 The top's power at the peak window counts each SRAM at its Liberty power
@@ -554,39 +549,44 @@ The packet inputs are the grade's tightest paths.
 At 0.833 ns they keep 283 ps of the cycle after their 520 ps budget, and
 sign-off's derates act on the whole clock latency at a port, since a port's
 budget counts from the reference register with no common-path credit.
-The grade's top keeps 2.4 ps of setup at SS on them (``pkt_in_tvalid`` into
-``u_rx.header_expected``) and at least 10.2 ps of hold at FF with the 0 ps
-early budget, so an input that arrives later than the 520 ps budget, or
+The grade's top keeps 1.1 ps of setup at SS on them (``pkt_in_tdata[45]``
+into ``u_rx.entry_data[45]``) and at least 7.0 ps of hold at FF with the
+0 ps early budget (``pkt_in_tvalid`` into ``u_rx.outstanding[0]``, under
+the 10 ps goal), so an input that arrives later than the 520 ps budget, or
 earlier than the clock edge, is not covered.
-The top's threshold-voltage ECO made its clock spine SLVT, which brings the
-reference register's late arrival at SS to 439.4 ps, against 573.9 ps with
-the spine in RVT.
+The top's threshold-voltage ECO made its clock spine SLVT, and the
+reference register's late arrival at SS is 473.2 ps.
 The tile pins are fed from the same spine and keep their balance with the
 top's taps.
-The ECO's last step put 16 delay cells (``HB1xp67`` in RVT, LVT or SLVT) on
-the packet-input paths that were still short of hold, where setup left room
-for them.
+The ECO's last step put 10 delay cells (``HB1xp67`` in RVT or SLVT) on the
+packet-input paths that were still short of hold, where setup left room
+for them, three of them after a hold buffer on the path went to SLVT.
 The other budgets (``proc_data``, ``trace_lane``, ``trace_step``, JTAG and
 scan) are met as in the release.
 
 The grade's top models have the same limits as the release's, but they
 fail their read-back at every corner, so the grade's hand-off is not
-complete (record 021).
-At SS and TT the model's worst input hold, on ``pkt_out_tready``, lies
-7.3 ps and 5.2 ps below sign-off's, and at TT and FF its worst output setup,
-on ``pkt_in_tready``, lies 4.2 ps and 3.6 ps below, against the 3 ps that
+complete (record 022).
+At SS, TT and FF the model's worst output setup, on ``pkt_in_tready``, lies
+5.4, 3.8 and 3.1 ps below sign-off's, and at SS its worst input hold lies
+3.4 ps below sign-off's worst hold, a register path, against the 3 ps that
 the read-back allows.
-In each of these the model reads less slack than sign-off.
+In each of these the model reads less slack than sign-off; at SS it reads
+the input setup at ``pkt_in_tvalid`` negative (-1.31 ps), where sign-off
+reads 1.13 ps on ``pkt_in_tdata[45]``.
+The layout tool writes the models with its own timer, which times some
+multi-input arcs and output ports with a reference-pin delay apart from
+sign-off's.
 Every other read-back of the grade's views passes, the tile's models among
 them.
 
 =============  ==================  ==================  ==================
 Port path      SS model, sign-off  TT model, sign-off  FF model, sign-off
 =============  ==================  ==================  ==================
-Input setup    2.74, 2.40          80.20, 82.76        118.81, 120.79
-Input hold     18.07, 25.40        13.15, 18.38        9.63, 10.22
-Output setup   83.19, 84.21        142.34, 146.56      172.83, 176.41
-Output hold    91.99, 92.73        63.08, 63.34        46.00, 46.41
+Input setup    -1.31, 1.13         78.45, 81.09        119.25, 121.30
+Input hold     31.57, 34.96        17.32, 20.19        6.90, 6.97
+Output setup   69.45, 74.83        130.39, 134.18      163.57, 166.70
+Output hold    80.36, 80.63        54.78, 54.93        40.07, 40.16
 =============  ==================  ==================  ==================
 
 In functional mode the top's ``scan_in`` ports have no timing arcs,

@@ -63,17 +63,23 @@ tile   the grade's constraints
 tile   hold buffers trimmed at global route on paths within 30 ps of failing
        setup, down to 12 ps of hold (the scan inputs)
 top    the grade's constraints
+top    every signal pin where release 1.1's floorplan put it, from the table
+       ``flow/top_pins.tsv`` (record 022)
 top    hold repair margin 15 ps, against the release's 5 ps
 top    RVT, LVT and SLVT cells for repair, with SLVT fillers
-top    hold repair at global route may take setup slack, and setup is
-       repaired again after it
+top    hold repair at global route does not take setup slack; a hold buffer
+       that the trim can't take off a path near failing setup goes past its
+       fanout, onto the loads that need it (record 022)
 top    after fill, a threshold-voltage ECO: the clock spine (trunk, taps, tile
        taps and balancing delay cells) in SLVT, and cells on the
        packet-input paths swapped to SLVT for setup or one flavor slower for
        hold, each within 6 ps of setup at SS and 13 ps of hold at FF and TT
-       (``flow/top_port_eco.tcl``, record 018); then an ``HB1xp67`` delay
+       (``flow/top_port_eco.tcl``, record 018), then on paths still short
+       within 1 ps of setup and 11 ps of hold; then an ``HB1xp67`` delay
        cell before a cell input of each packet-input path still short of
-       hold, where setup leaves room for it (record 021)
+       hold, where setup leaves room for it (record 021), with a hold
+       buffer on the path swapped to SLVT first where only that makes room
+       (record 022)
 =====  ========================================================================
 
 In the layout's own view of the constraints (no sign-off mode), the tile

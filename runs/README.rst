@@ -205,5 +205,16 @@ Area is the cell area with taps, and its share of the core.
      - 0, 0
      - ECO top 7,121.2 um2; grade top 7,013.0 um2
 
+   * - 022 the grade's top with release 1.1's pin positions
+     - grade top laid out on the pins in four approaches; the last, whole sign-off
+       with ``--record`` (FAIL on the hold goal at FF alone) and the own
+       checks (failed only on the top's models)
+     - top 1.1 ps
+     - 0
+     - top 7.0 ps at FF (goal 10 ps)
+     - 0
+     - 0, 0
+     - grade top 7,230.6 um2
+
 ``signoff.csv`` holds the figures that sign-off's record check compares
 with later runs. Renew it with ``--record`` after a change that moves them.

@@ -10,9 +10,9 @@ Benes network whose first 64 outputs are its lanes, under a top
 (`trace_router`) that holds the probe-set store, two route engines running
 the looping algorithm, the AXI4-Stream packet port, and memory BIST behind a
 JTAG port.
-Release 1.2 adds a 1.2 GHz speed grade of the same RTL and floorplan,
-whose levels are `trace_tile_1200` and `trace_router_1200`; its top's pin
-positions stand open (see the status below).
+Release 1.2 adds a 1.2 GHz speed grade of the same RTL, floorplan and
+pin positions, whose levels are `trace_tile_1200` and `trace_router_1200`;
+its top misses its hold goal and is not signed off (see the status below).
 
 ![Routed top: eight tiles in two rows about the spine, SRAMs in the head](doc/images/trace_router.png)
 
@@ -29,49 +29,59 @@ faults of the top that releases 1.1 and 1.2 shared: a refused set write
 that ended with the wrong length kept its set's written mark, and an
 MBIST_STATUS capture soon after a core reset could read done with the fail
 bit and SRAM number already cleared (the plan's section on the RTL freeze).
-Both tops were therefore laid out again, and both releases were signed off
-again on the new databases (record 021). The tiles did not change, and
-their layouts rebuilt with the figures of the earlier records.
-Two items of the grade stand open in [signoff/pending](signoff/pending),
-its pin positions and its top's timing models; release 1.1 has nothing
-open.
+Both tops were therefore laid out again, and release 1.1 was signed off
+again on its new database (record 021). The tiles did not change.
 
-The figures below come from the runs of record 021: the release's
-`make signoff` in a clean clone of `d5109ac` placed beside the lock, so
-that the lock was compared, and the grade's `make signoff-1200` in the
-working checkout at `786060a`, whose layouts a clean clone of `27e567d`
-rebuilt byte for byte. Later commits change only documents and the open
-list.
+Release 1.1 is signed off and has nothing open.
+
+The grade's top now takes release 1.1's pin positions, as the speed grade
+specification asks, and was laid out again on them (record 022). It meets
+setup and hold at every corner and in every mode, but misses its 10 ps
+hold goal at FF on five packet-input paths, by 3.0 ps at worst, so it is
+not signed off. That goal and the grade top's timing models stand open in
+[signoff/pending](signoff/pending).
+
+The figures of release 1.1 come from record 021: `make signoff` in a clean
+clone of `d5109ac` placed beside the lock, so that the lock was compared.
+Its new own check of the pin positions, `make top-pins` with its fault
+test, ran on that layout in the working checkout at `b98929b` and passed.
+The grade's tile figures come from record 021 (`make signoff-1200` at
+`786060a`), and the grade top's from record 022: a whole sign-off with
+`--record` and the own checks in the working checkout at `b98929b`.
+Later commits change only documents, the record of sign-off figures and
+the open list.
 
 ### Release 1.2, the 1.2 GHz grade
 
 Release 1.2 is the router built for a `clk_core` of 0.833 ns, with the
-same RTL, ports, outlines, bump grid, SRAM sites and cycle-for-cycle
-behaviour as release 1.1 (the
-[speed grade specification](doc/speed_grade.rst)). Its pin positions
-differ from release 1.1's, which stands open below.
+same RTL, ports, outlines, bump grid, SRAM sites, pin positions and
+cycle-for-cycle behaviour as release 1.1 (the
+[speed grade specification](doc/speed_grade.rst)). Its top places every
+signal pin from [flow/top_pins.tsv](flow/top_pins.tsv), the table of
+release 1.1's pins that release 1.1's floorplan writes (`make
+top-pin-table`), and `make top-pins` checks a routed top against it.
 
 The grade's top closes by an ECO on its routed database. The clock spine
 that every register and tile pin shares goes to SLVT, which shortens the
-latency on which sign-off's derates act at the packet ports, and single
-cells on the packet-input paths are swapped to SLVT for setup or one
-flavor slower for hold (record 018). Where a packet-input path is still
-short of hold and its setup leaves room, an `HB1xp67` delay cell goes
-before one of its gate inputs, in the flavor that fits: 16 cells, four of
-them before different inputs of the last gates into `u_rx.in_ready`,
-whose setup path from `pkt_in_tvalid` shares those gates (record 021).
+latency on which sign-off's derates act at the packet ports; single cells
+on the packet-input paths are swapped to SLVT for setup or one flavor
+slower for hold, first to the ECO's targets and then, on paths still
+short, to 1 ps over sign-off's bar and the hold goal; and where a
+packet-input path is still short of hold, an `HB1xp67` delay cell goes
+before the gate input that leaves the most margin, after a hold buffer on
+the path goes to SLVT where only that makes room (record 022). On the
+routed top of the present layout that is 52 spine cells, 15 setup and 47
+hold swaps, 3 hold buffers and 10 delay cells.
 
 | Level | Sign-off | Run |
 |---|---|---|
-| `trace_tile_1200` | SIGNOFF PASS with `--release` (28 checks passed, 6 not applicable) | `make signoff-1200`, record 021 |
-| `trace_router_1200` | SIGNOFF PASS with `--release` (30 checks passed, 4 not applicable), goals and record passing | `make signoff-1200`, record 021; a whole run with `--record` before it wrote the figures that the record check compares |
+| `trace_tile_1200` | SIGNOFF PASS with `--release` (28 checks passed, 6 not applicable); the tile did not change | `make signoff-1200`, record 021 |
+| `trace_router_1200` | SIGNOFF FAIL: 28 checks passed, goals failed on hold at FF (7.0 ps against 10 ps), listed open; slack passed | whole run with `--record`, record 022 |
 
-That run took 83 minutes with the layouts already built, and ended with
-its own checks failed on one item: the top's timing models at SS, TT and
-FF read two port checks 3.6 to 7.3 ps below sign-off, beyond the 3 ps that
-their read-back allows (listed below). Every other own check passed, each
-one that plants a fault saw it fail, and every other hand-off read-back
-passed (record 021).
+The grade is therefore not signed off. The project's own checks, the
+benches that fix a period, the drop maps, the worst endpoints and the
+hand-off views ran on the present layout as `make signoff-1200` runs them
+(record 022): every own check passed except the top's three timing-model read-backs (listed below), each one that plants a fault saw it fail, `make test-busy-write` passed at both engine counts and periods, and 28 of the 31 hand-off read-backs passed.
 
 Targets of the grade against measured results:
 
@@ -81,44 +91,45 @@ Targets of the grade against measured results:
 | Route-engine table step | one a cycle | 14,336 cycles for 14,336 steps | bench `workload` |
 | Full swap, cycles times engines | at most 22,000 | 8,596 x 2 = 17,192 | bench `workload` |
 | Swap at 1, 3, 4 engines | 21,000/`ENGINES` | 17,168, 6,455, 4,317 | `make test-engines CHECK_PERIOD_NS=0.833` |
-| Static drop, tile | 0.8% at peak workload power | 0.749% (VSS) at 6.23 mW; at the four feed patterns at most 0.778% (VSS) | tile sign-off; `make tile-ir-feeds GRADE=1200` |
-| Static drop, top | 1.6% at peak workload power | 1.275% (VSS), 1.217% (VDD) at 140.3 mW with the tiles at 6.23 mW | top sign-off |
+| Static drop, tile | 0.8% at peak workload power | 0.749% (VSS) at 6.23 mW; at the four feed patterns at most 0.778% (VSS) | tile sign-off, record 021; `make tile-ir-feeds GRADE=1200` |
+| Static drop, top | 1.6% at peak workload power | 1.285% (VDD), 1.271% (VSS) at 141.8 mW with the tiles at 6.23 mW | top sign-off |
 | Tile utilization, routed | 50% (band 49% to 51%) | 50.6% | `make targets GRADE=1200` |
 | Channels between tiles | at most 10 um | 5.778 um | `make targets GRADE=1200` |
-| SLVT share | at most 35% at each level | tile 0%, top 10.3% (5,340 of 51,622 cells) | `make targets GRADE=1200` |
-| Setup and hold, tile, every mode and corner | not negative; hold goal 10 ps at FF and TT | setup 18.1 ps (SS), hold 13.4 ps (FF), 24.1 ps (TT) | tile sign-off |
-| Setup, top, every mode | not negative | 2.4 ps at SS in func and mbist (packet inputs); shift 157.4 ps | top sign-off |
-| Hold, top, every mode | not negative; goal 10 ps at FF and TT | 10.2 ps (FF), 18.4 ps (TT), 25.4 ps (SS) | top sign-off |
-| Setup and hold, flat across the hierarchy | not negative | setup 2.4 ps at SS (func and mbist), hold 10.4 ps (FF), 18.3 ps (TT), 25.4 ps (SS), every mode | `make flat-timing GRADE=1200` |
+| SLVT share | at most 35% at each level | tile 0%, top 12.8% (6,833 of 53,467 cells) | `make targets GRADE=1200` |
+| Setup and hold, tile, every mode and corner | not negative; hold goal 10 ps at FF and TT | setup 18.1 ps (SS), hold 13.4 ps (FF), 24.1 ps (TT) | tile sign-off, record 021 |
+| Setup, top, every mode | not negative | 1.1 ps at SS in func and mbist (`pkt_in_tdata[45]` into `u_rx.entry_data[45]`); shift 200.4 ps | top sign-off |
+| Hold, top, every mode | not negative; goal 10 ps at FF and TT | 7.0 ps (FF, goal missed, open), 20.2 ps (TT), 35.0 ps (SS) | top sign-off |
+| Setup and hold, flat across the hierarchy | not negative | setup 1.1 ps at SS (func and mbist), hold 7.0 ps (FF), 20.2 ps (TT), 35.0 ps (SS), every mode | `make flat-timing GRADE=1200` |
 | Keep-outs | no cells, no metal below M8 | clear at both levels | `make targets GRADE=1200` |
 | Done-crossing resets | each kind in each of the first three TCK cycles | core and TAP resets in cycles 1, 2 and 3 | `make crossing-cycles GRADE=1200 CHECK_PERIOD_NS=0.833` |
-| Pin positions | the same as release 1.1 | 654 of 2,737 pins elsewhere (open) | comparison of the two final DEFs, record 021 |
+| Pin positions | the same as release 1.1 | all 2,735 signal pins as in release 1.1; supplies and bumps as in release 1.1 | `make top-pins GRADE=1200`; the layout's bump check |
 | Cells | tile 26,000, top 15,000 (estimates) | tile 8,116, top 30,954 (synthesized, buffers and ties aside) | sign-off size check |
 
 Open items and known weaknesses of the grade, which release 1.1 shares
 where it says so:
 
-* Open: the grade's top places 654 of its 2,737 pins (on the west and east
-  edges) elsewhere than release 1.1's, because the pin placer works on
-  each level's own netlist; only `proc_data`, `clk_core`, `scan_out`,
-  `pkt_out_tlast`, five scan inputs, 18 trace pins and the supplies
-  coincide. The speed grade specification keeps the pin positions, so the
-  grade is not a drop-in replacement for release 1.1 as built. The mend is
-  to place the grade's pins from the release's floorplan and lay the
-  grade's top out again (record 021).
-* Open: the grade top's hand-off timing models read input hold at
-  `pkt_out_tready` 18.1 ps against sign-off's 25.4 ps at SS and 13.1 ps
-  against 18.4 ps at TT, and output setup at `pkt_in_tready` 3.6 and
-  4.2 ps below sign-off at TT and FF. The models are pessimistic there,
-  and `make signoff-1200` ends with its own checks failed on these three
-  read-backs (record 021).
+* Open: the top's hold at FF is 7.0 ps against the 10 ps goal, in every
+  mode, on `pkt_in_tvalid` into `u_rx.outstanding[0]`; four more
+  packet-input paths into `u_rx.entry_last[0]` and `u_rx.entry_data` hold
+  7.5 to 8.8 ps. With release 1.1's pin positions the ECO's own timing
+  reads that path at 9.5 ps of hold and 4.5 ps of setup at SS on the gates
+  that it does not share with the setup path into `u_rx.in_ready`, too
+  little room for a delay cell or a slower flavor, and sign-off reads the
+  ECO's packet-input hold paths about 2.5 ps lower at FF. The earlier
+  layouts of the grade, with its own pin positions, kept 10.2 ps. Record
+  022 gives the approaches tried.
+* Open: the grade top's hand-off timing models read output setup at
+  `pkt_in_tready` 5.4, 3.8 and 3.1 ps below sign-off at SS, TT and FF, and
+  input hold at SS 3.4 ps below sign-off's worst hold, against the 3 ps
+  that their read-back allows; at SS the model reads the input setup at
+  `pkt_in_tvalid` as -1.31 ps where sign-off reads 1.13 ps. The layout
+  tool writes the models with its own timer, which times some multi-input
+  arcs and output ports with a reference-pin delay apart from sign-off's;
+  OpenROAD's own model writer, tried in its place, wrote arcs 11 to 31 ps
+  optimistic (record 022).
 
-* The top's hold at FF is 10.2 ps, 0.2 ps above the 10 ps goal, on
-  `u_rx.entry_data` paths from `pkt_in_tdata` whose setup at SS leaves no
-  room for even the SLVT delay cell. Nine such paths keep 10.2 to 12.9 ps
-  (record 021).
-* The packet inputs keep 2.4 ps of setup at SS. The ECO's own target of
-  6 ps was not reached (records 018 and 021).
+* The packet inputs keep 1.1 ps of setup at SS. The ECO's own target of
+  6 ps was not reached (records 018 and 022).
 * Three mutants survive the top's sign-off in both releases:
   `rtl/probe_store.sv:102` (`!read_any[m]` stuck at 1),
   `rtl/trace_tile.sv:116` (a tile reset stuck at 0 in one switch's active
@@ -134,10 +145,10 @@ where it says so:
   in one switch, which `make test-tile` catches on hand-made copies, as it
   does the top's switch survivor. Sign-off counts only the locked bench,
   so it still reports all six (records 019 and 020; the same survivors in
-  record 021).
+  records 021 and 022).
 * The tile's worst feed pattern keeps 0.022 points of drop (0.778% against
   0.8%).
-* The grade's top draws 140.3 mW at the peak window against release 1.1's
+* The grade's top draws 141.8 mW at the peak window against release 1.1's
   123.5 mW, mostly the tiles (6.23 mW each) and the SRAMs' scaled figures.
 * Without `+period_ns`, the four-state reset check runs its clock at
   944 ps, as it always has for release 1.1, and not at 943 ps.
@@ -280,7 +291,9 @@ ECO top, writes the hand-off views of the ECO (`make handoff`, described in the
 checks. The own checks are `make checks` (scan
 shift through every chain of both final netlists, BIST of all six SRAMs
 through the TAP on the final top netlist, the four-state reset simulation
-on the RTL and on the final netlists, and the layout targets),
+on the RTL and on the final netlists, the layout targets, and
+`make top-pins`, the routed top's pins against the table of release 1.1's
+pins),
 `make flat-timing` (the top with its eight tiles as routed netlists, on
 sign-off's parasitics, every mode at SS, TT and FF), `make tile-ir-feeds` (the
 tile's drop at each pattern of the top's feed points, as sign-off runs),
