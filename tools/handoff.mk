@@ -16,8 +16,8 @@ HANDOFF ?= $(BUILD)/handoff$(GRADE_SUFFIX)
 # TOP_LAYOUT=$(BUILD)/trace_router_eco TOP_LAYOUT_DB=$(BUILD)/trace_router_eco/eco.odb.
 # Sign-off's run folder takes the layout folder's name.
 TOP_LAYOUT ?= $(BUILD)/trace_router$(GRADE_SUFFIX)
-# A grade's top ends in its ECO's delay cells
-TOP_LAYOUT_DB ?= $(TOP_LAYOUT)/$(if $(GRADE),9_hold_eco,7_final).odb
+# A grade's top ends in its hold re-master
+TOP_LAYOUT_DB ?= $(TOP_LAYOUT)/$(if $(GRADE),10_remaster,7_final).odb
 TOP_SIGNOFF_REPORT ?= $(BUILD)/signoff/$(notdir $(TOP_LAYOUT))/report.json
 HANDOFF_SETTINGS = $(if $(GRADE),GRADE=$(GRADE) )BUILD=$(BUILD) HANDOFF=$(HANDOFF) TOP_LAYOUT=$(TOP_LAYOUT) \
   TOP_LAYOUT_DB=$(TOP_LAYOUT_DB) TOP_SIGNOFF_REPORT=$(TOP_SIGNOFF_REPORT)

@@ -183,8 +183,12 @@ $(TOP_BUILD)/6_route.odb: flow/top_route.tcl $(TOP_ROUTE_SCRIPTS) $(TOP_BUILD)/5
 # the final DEF as 7_final.def and lists the swaps and the delay cells, the
 # swaps are made on 7_final.odb, which writes 8_eco.odb, and the delay
 # cells on 8_eco.odb, which writes 9_hold_eco.odb and the final DEF and
-# netlist again. The release's recipe is unchanged.
-TOP_ECO_SCRIPT = $(if $(GRADE),flow/top_port_eco.tcl flow/top_port_eco_apply.tcl flow/top_eco.tcl)
+# netlist again. The hold re-master then times the result one corner a
+# session, as sign-off does, and changes single cells on the packet-input
+# paths still short of hold, which writes 10_remaster.odb and the final DEF
+# and netlist. The release's recipe is unchanged.
+TOP_ECO_SCRIPT = $(if $(GRADE),flow/top_port_eco.tcl flow/top_port_eco_apply.tcl flow/top_eco.tcl \
+  flow/top_remaster.tcl flow/top_remaster_apply.tcl scripts/remaster_pick.py)
 $(TOP_BUILD)/final.def: flow/top_final.tcl $(TOP_ROUTE_SCRIPTS) $(TOP_BUILD)/6_route.odb $(TOP_ECO_SCRIPT)
 	$(call top_route_stage,flow/top_final.tcl,final)
 	$(if $(GRADE),$(call top_port_eco))
@@ -212,6 +216,50 @@ define top_port_eco
 	  ! test -s $(TOP_BUILD)/hold_eco/reports/route_drc.rpt || { echo "hold eco route left violations"; exit 1; }; \
 	  cp $(TOP_BUILD)/hold_eco/eco.odb $(TOP_BUILD)/9_hold_eco.odb; \
 	  cp $(TOP_BUILD)/hold_eco/final.def $(TOP_BUILD)/hold_eco/final.v $(TOP_BUILD)/; \
+	fi
+	$(call top_remaster)
+endef
+
+# The hold re-master: round 0 reports the paths at SS, FF and TT, each in
+# an OpenROAD session of its own, and each later round times the changes
+# chosen so far and the candidates of the registers still short; the pick
+# ends the stage at the round that times the changes that it keeps, at
+# round 5 at the latest. Hold keeps 1 ps over the grade's 10 ps goal and
+# setup 1 ps over sign-off's bar, as the ECO plan's second passes do.
+REMASTER_THREADS = 4
+define top_remaster
+	@echo "== top hold remaster"
+	@rm -rf $(TOP_BUILD)/remaster; mkdir -p $(TOP_BUILD)/remaster/round0
+	@for round in 0 1 2 3 4 5; do \
+	  dir=$(TOP_BUILD)/remaster/round$$round; pids=""; \
+	  for corner in SS FF TT; do \
+	    $(TOP_ROUTE_ENV) TOP_THREADS=$(REMASTER_THREADS) TOP_CORNER=$$corner REMASTER_ROUND_DIR=$$dir \
+	      REMASTER_BASE=$$dir/base.tsv REMASTER_SPEF=$(TOP_BUILD)/remaster/extracted.spef \
+	      $(MATCH_PNR_RUN) -threads $(REMASTER_THREADS) flow/top_remaster.tcl > $$dir/$$corner.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	  status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	  grep -hE '^== trace_router' $$dir/SS.log $$dir/FF.log $$dir/TT.log; \
+	  if [ $$status != 0 ]; then tail -n 20 $$dir/SS.log $$dir/FF.log $$dir/TT.log; exit 1; fi; \
+	  python3 scripts/remaster_pick.py --round-dir $$dir --next-dir $(TOP_BUILD)/remaster/round$$((round + 1)) \
+	    --base $$dir/base.tsv --result $(TOP_BUILD)/remaster/changes.tsv --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
+	    --setup-floor-ps 1 --hold-floor-ps 11 --hold-goal-ps 10 $$([ $$round = 5 ] && echo --last) \
+	    > $$dir/pick.log 2>&1 || { cat $$dir/pick.log; exit 1; }; \
+	  cat $$dir/pick.log; \
+	  if [ -f $(TOP_BUILD)/remaster/changes.tsv ]; then break; fi; \
+	done
+	@rm -f $(TOP_BUILD)/remaster/extracted.spef
+	@if [ $$(grep -vc '^instance	' $(TOP_BUILD)/remaster/changes.tsv) -eq 0 ]; then \
+	  echo "remaster: no changes"; cp $(TOP_BUILD)/9_hold_eco.odb $(TOP_BUILD)/10_remaster.odb; \
+	else \
+	  $(TOP_ROUTE_ENV) ECO_START=$(TOP_BUILD)/9_hold_eco.odb ECO_RESULTS=$(TOP_BUILD)/remaster/apply \
+	    ECO_LIST=$(TOP_BUILD)/remaster/changes.tsv \
+	    $(PNR) -threads $(TOP_ROUTE_THREADS) -exit flow/top_remaster_apply.tcl > $(TOP_LOGS)/remaster_apply.log 2>&1 \
+	    || { tail -30 $(TOP_LOGS)/remaster_apply.log; exit 1; }; \
+	  grep -E '^== trace_router|^eco: ' $(TOP_LOGS)/remaster_apply.log; \
+	  ! test -s $(TOP_BUILD)/remaster/apply/reports/route_drc.rpt || { echo "remaster route left violations"; exit 1; }; \
+	  cp $(TOP_BUILD)/remaster/apply/eco.odb $(TOP_BUILD)/10_remaster.odb; \
+	  cp $(TOP_BUILD)/remaster/apply/final.def $(TOP_BUILD)/remaster/apply/final.v $(TOP_BUILD)/; \
 	fi
 endef
 
