@@ -38,21 +38,21 @@ trace_router_1200,bench_tile_peak_end_ns,2317
 trace_router_1200,bench_tile_peak_start_ns,586
 trace_router_1200,bench_trace_latency_cycles,6
 trace_router_1200,bench_trace_latency_spread,0
-trace_router_1200,cell_area_um2,7230.59
+trace_router_1200,cell_area_um2,7229.78
 trace_router_1200,core_area_um2,74467.6
 trace_router_1200,die_area_um2,76082.9
 trace_router_1200,excepted_endpoints,528
 trace_router_1200,exceptions,14
-trace_router_1200,hold_slack_ns,0.006966
+trace_router_1200,hold_slack_ns,0.011023
 trace_router_1200,max_delays_ns,0.833
 trace_router_1200,period_ns,0.833
-trace_router_1200,power_mw,141.801
-trace_router_1200,setup_slack_ns,0.001134
+trace_router_1200,power_mw,141.786
+trace_router_1200,setup_slack_ns,0.000807
 trace_router_1200,swap_engine_cycles,17192
 trace_router_1200,synth_cells,31001
 trace_router_1200,table_cycles_per_step,1
 trace_router_1200,timed_endpoints,73636
-trace_router_1200,wire_length_um,435658
+trace_router_1200,wire_length_um,435659
 trace_router_eco,bench_cycles,17852
 trace_router_eco,bench_engines,2
 trace_router_eco,bench_peak_end_ns,8507
