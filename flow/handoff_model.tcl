@@ -77,6 +77,13 @@ foreach pins $through_cuts {
   puts "handoff model: a false path through [llength $pins] pins carried to [llength $carried] input ports: [join $carried { }]"
 }
 
+# Time the model as sign-off times the ports
+# A timer setting of the layout tool, which the tools' folder keeps, comes
+# before the model where the make names one.
+if {[info exists ::env(HANDOFF_MODEL_TIMER)] && $::env(HANDOFF_MODEL_TIMER) ne ""} {
+  source $::env(HANDOFF_MODEL_TIMER)
+}
+
 # Write the model, then mark it as an estimate
 write_timing_model -library_name trace_router_$corner -cell_name trace_router $out_file.body
 set body [open $out_file.body]
