@@ -73,6 +73,9 @@ level_sdc = constraints/$(1)$(GRADE_SUFFIX).sdc
 # load the grade's own file with its constraints and cell flavors
 TOP_GRADE_SETTING = $(if $(GRADE),TOP_GRADE=$(GRADE) )
 TOP_GRADE_SETTINGS_FILE = $(if $(GRADE),flow/trace_router$(GRADE_SUFFIX).cfg)
+# The grade top's models take the layout tool's timer setting of
+# tools/model_timing.tcl; release 1.1's are written as they were signed off
+HANDOFF_MODEL_TIMER = $(if $(GRADE),tools/model_timing.tcl)
 
 # Kit files
 # The cell LEFs drop the VT from the flavor's name (RVT in R, SLVT in SL).
@@ -148,9 +151,10 @@ $(TOP_HANDOFF)/trace_router.lef: $(TOP_LAYOUT_DB) $(TOP_SOURCE) flow/handoff_abs
 # Top timing model at each corner, each in a session of its own
 $(TOP_HANDOFF)/trace_router_%.lib: $(TOP_LAYOUT_DB) $(TOP_SOURCE) $(TOP_HANDOFF)/trace_router_%.spef $(TILE_HANDOFF)/trace_tile.lef \
   $(TILE_HANDOFF)/trace_tile_%.lib flow/handoff_model.tcl flow/top_libraries.tcl $(TOP_GRADE_SETTINGS_FILE) \
-  $(call level_sdc,trace_router)
+  $(HANDOFF_MODEL_TIMER) $(call level_sdc,trace_router)
 	@echo "== handoff timing model: trace_router $*"
 	$(call handoff_step,model_trace_router_$*,$(TOP_GRADE_SETTING)TOP_RESULTS=$(TOP_LAYOUT) TOP_TILE_VIEW_DIR=$(TILE_HANDOFF) TOP_THREADS=1 \
+	  HANDOFF_MODEL_TIMER=$(HANDOFF_MODEL_TIMER) \
 	  TOP_CORNER=$* HANDOFF_DB=$(TOP_LAYOUT_DB) HANDOFF_SPEF=$(TOP_HANDOFF)/trace_router_$*.spef HANDOFF_LIB=$@ $(HANDOFF_PNR_RUN) flow/handoff_model.tcl,^handoff model)
 
 # Standalone constraints of one mode and corner, from the project file as
