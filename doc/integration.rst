@@ -501,45 +501,45 @@ the bump sites, the keep-outs and every pin are the same. The grade's
 floorplan places each signal pin from a table of release 1.1's pins,
 and a check compares the routed top with it (record 022).
 Everything above holds for the grade except what this section gives.
-The grade's tile is signed off at 0.833 ns (record 021). The grade's top
-is not: it meets setup and hold at every corner, but misses its 10 ps hold
-goal at FF (record 022).
+The grade's tile is signed off at 0.833 ns (record 021), and so is the
+grade's top (record 023).
 
 ``make handoff GRADE=1200`` writes the grade's views into
 ``build/handoff_1200/LEVEL/`` with the same file names as the release's.
 The grade's Liberty models are those of its own layouts at 0.833 ns.
-The grade's top holds 6,833 SLVT cells, counted by instance name: 2,699
-of its 2,721 port buffers, 3,359 repair and hold buffers, 723 logic cells,
+The grade's top holds 6,877 SLVT cells, counted by instance name: 2,699
+of its 2,721 port buffers, 3,403 repair and hold buffers, 723 logic cells,
 and the 52 cells of the clock spine (trunk, taps, tile taps and balancing
-delay cells), which the top's threshold-voltage ECO made SLVT (record 022).
+delay cells), which the top's threshold-voltage ECO made SLVT (records 022
+and 023).
 
 ======================================  ========================  ==========================  ==============================
 Figure                                  Release 1.1               1.2 GHz grade               Run
 ======================================  ========================  ==========================  ==============================
 ``clk_core`` period                     0.943 ns                  0.833 ns                    constraints
-Setup at SS, top, func and mbist        35.2 ps                   1.1 ps                      top sign-off, records 021
-                                                                                              and 022
-Hold at FF, top, every mode             10.6 ps                   7.0 ps (goal 10 ps,         top sign-off, records 021
-                                                                  missed)                     and 022
-Hold at TT, top, every mode             21.5 ps                   20.2 ps                     top sign-off, records 021
-                                                                                              and 022
+Setup at SS, top, func and mbist        35.2 ps                   0.8 ps                      top sign-off, records 021
+                                                                                              and 023
+Hold at FF, top, every mode             10.6 ps                   11.0 ps (goal 10 ps)        top sign-off, records 021
+                                                                                              and 023
+Hold at TT, top, every mode             21.5 ps                   20.7 ps                     top sign-off, records 021
+                                                                                              and 023
 Setup at SS and hold at FF, tile        46.8 ps and 12.6 ps       18.1 ps and 13.4 ps         tile sign-off, record 021
-SLVT share, tile and top                0% and 0%                 0% and 12.8%                ``make targets``, records
-                                                                                              021 and 022
+SLVT share, tile and top                0% and 0%                 0% and 12.9%                ``make targets``, records
+                                                                                              021 and 023
 Power at the peak window, tile          5.51 mW                   6.23 mW                     tile sign-off, record 021
 Power at the peak window, top           123.5 mW                  141.8 mW                    top sign-off, records 021
-                                                                                              and 022
+                                                                                              and 023
 Drop, tile, worst feed pattern          0.581% (limit 0.6%)       0.778% (limit 0.8%)         ``make tile-ir-feeds``,
-                                                                                              records 021 and 022
+                                                                                              records 021 and 023
 Drop, top                               1.128% (limit 1.8%)       1.285% (limit 1.6%)         top sign-off, records 021
-                                                                                              and 022
+                                                                                              and 023
 Top scan chains, flops                  4,180 (0, 1, 2, 4, 6),    the same as release 1.1     scan shift check, records
-                                        4,181 (3, 5), 4,173 (7)                               021 and 022
+                                        4,181 (3, 5), 4,173 (7)                               021 and 023
 Top scan chains, inverting              3, 5 and 7                3, 5 and 7                  scan shift check, records
-                                                                                              021 and 022
+                                                                                              021 and 023
 BIST start to done read back            3,224 cycles, 6 polls     3,122 cycles (2.60 us),     BIST check on the final top
                                                                   5 polls                     netlist, records 021 and
-                                                                                              022
+                                                                                              023
 ======================================  ========================  ==========================  ==============================
 
 The top's power at the peak window counts each SRAM at its Liberty power
@@ -549,10 +549,10 @@ The packet inputs are the grade's tightest paths.
 At 0.833 ns they keep 283 ps of the cycle after their 520 ps budget, and
 sign-off's derates act on the whole clock latency at a port, since a port's
 budget counts from the reference register with no common-path credit.
-The grade's top keeps 1.1 ps of setup at SS on them (``pkt_in_tdata[45]``
-into ``u_rx.entry_data[45]``) and at least 7.0 ps of hold at FF with the
-0 ps early budget (``pkt_in_tvalid`` into ``u_rx.outstanding[0]``, under
-the 10 ps goal), so an input that arrives later than the 520 ps budget, or
+The grade's top keeps 0.8 ps of setup at SS on them (``pkt_in_tdata[19]``
+into ``u_rx.entry_data[19]``) and at least 11.0 ps of hold at FF with the
+0 ps early budget (``pkt_in_tdata[63]`` into ``u_rx.entry_data[63]``), so
+an input that arrives later than the 520 ps budget, or more than 11 ps
 earlier than the clock edge, is not covered.
 The top's threshold-voltage ECO made its clock spine SLVT, and the
 reference register's late arrival at SS is 473.2 ps.
@@ -561,33 +561,33 @@ top's taps.
 The ECO's last step put 10 delay cells (``HB1xp67`` in RVT or SLVT) on the
 packet-input paths that were still short of hold, where setup left room
 for them, three of them after a hold buffer on the path went to SLVT.
+A hold re-master after it, timed one corner a session as sign-off times
+it, gave 68 hold buffers on the packet-input paths another buffer or delay
+cell of their footprint or a narrower one (mostly ``HB2xp67`` in SLVT) and
+18 gates on them another flavor, which lifted hold at FF from 7.0 ps to
+11.0 ps (record 023).
 The other budgets (``proc_data``, ``trace_lane``, ``trace_step``, JTAG and
 scan) are met as in the release.
 
-The grade's top models have the same limits as the release's, but they
-fail their read-back at every corner, so the grade's hand-off is not
-complete (record 022).
-At SS, TT and FF the model's worst output setup, on ``pkt_in_tready``, lies
-5.4, 3.8 and 3.1 ps below sign-off's, and at SS its worst input hold lies
-3.4 ps below sign-off's worst hold, a register path, against the 3 ps that
-the read-back allows.
-In each of these the model reads less slack than sign-off; at SS it reads
-the input setup at ``pkt_in_tvalid`` negative (-1.31 ps), where sign-off
-reads 1.13 ps on ``pkt_in_tdata[45]``.
-The layout tool writes the models with its own timer, which times some
-multi-input arcs and output ports with a reference-pin delay apart from
-sign-off's.
-Every other read-back of the grade's views passes, the tile's models among
-them.
+The grade's top models have the same limits as the release's. The layout
+tool writes them timing each input of a gate alone, as sign-off does; by
+default it times the inputs that one signal drives as switching together,
+which left the models' output setup at ``pkt_in_tready`` 3.1 to 5.4 ps and
+their input hold 3.0 to 3.4 ps under sign-off's (record 023). Release
+1.1's models are written as they were signed off. The grade's read-back,
+in ps:
 
 =============  ==================  ==================  ==================
 Port path      SS model, sign-off  TT model, sign-off  FF model, sign-off
 =============  ==================  ==================  ==================
-Input setup    -1.31, 1.13         78.45, 81.09        119.25, 121.30
-Input hold     31.57, 34.96        17.32, 20.19        6.90, 6.97
-Output setup   69.45, 74.83        130.39, 134.18      163.57, 166.70
+Input setup    0.62, 0.81          80.98, 81.10        121.38, 121.31
+Input hold     36.61, 34.96        20.75, 20.74        10.98, 11.02
+Output setup   74.33, 74.61        133.82, 134.03      166.40, 166.59
 Output hold    80.36, 80.63        54.78, 54.93        40.07, 40.16
 =============  ==================  ==================  ==================
+
+At SS sign-off's worst hold is a register path inside the top, which the
+model can't show; its worst port path, on ``pkt_out_tready``, holds more.
 
 In functional mode the top's ``scan_in`` ports have no timing arcs,
 because the only paths from them end at the tiles' ``scan_in`` pins, which

@@ -80,6 +80,11 @@ top    after fill, a threshold-voltage ECO: the clock spine (trunk, taps, tile
        hold, where setup leaves room for it (record 021), with a hold
        buffer on the path swapped to SLVT first where only that makes room
        (record 022)
+top    after the delay cells, a hold re-master timed one corner a session as
+       sign-off times it: on each packet-input path under 11 ps of hold at
+       FF or TT, a gate in another flavor or a hold buffer as another buffer
+       or delay cell no wider than itself, one or two cells a register,
+       within 1 ps of setup at SS (``flow/top_remaster.tcl``, record 023)
 =====  ========================================================================
 
 In the layout's own view of the constraints (no sign-off mode), the tile

@@ -215,6 +215,17 @@ Area is the cell area with taps, and its share of the core.
      - 0
      - 0, 0
      - grade top 7,230.6 um2
+   * - 023 the grade's hold re-master
+     - grade top relaid from the committed files with the re-master after
+       its ECO; whole sign-offs with ``--record`` and ``--release`` (PASS),
+       the own checks and the hand-off views (all passed once the models
+       timed each gate input alone)
+     - top 0.8 ps
+     - 0
+     - top 11.0 ps at FF (goal 10 ps)
+     - 0
+     - 0, 0
+     - grade top 7,229.8 um2
 
 ``signoff.csv`` holds the figures that sign-off's record check compares
 with later runs. Renew it with ``--record`` after a change that moves them.

@@ -12,7 +12,7 @@ the looping algorithm, the AXI4-Stream packet port, and memory BIST behind a
 JTAG port.
 Release 1.2 adds a 1.2 GHz speed grade of the same RTL, floorplan and
 pin positions, whose levels are `trace_tile_1200` and `trace_router_1200`;
-its top misses its hold goal and is not signed off (see the status below).
+both are signed off (see the status below).
 
 ![Routed top: eight tiles in two rows about the spine, SRAMs in the head](doc/images/trace_router.png)
 
@@ -34,22 +34,26 @@ again on its new database (record 021). The tiles did not change.
 
 Release 1.1 is signed off and has nothing open.
 
-The grade's top now takes release 1.1's pin positions, as the speed grade
-specification asks, and was laid out again on them (record 022). It meets
-setup and hold at every corner and in every mode, but misses its 10 ps
-hold goal at FF on five packet-input paths, by 3.0 ps at worst, so it is
-not signed off. That goal and the grade top's timing models stand open in
-[signoff/pending](signoff/pending).
+The grade's top takes release 1.1's pin positions, as the speed grade
+specification asks, and was laid out again on them (record 022). A hold
+re-master after its ECO, timed one corner a session as sign-off times it,
+lifted its hold at FF from 7.0 ps to 11.0 ps against the 10 ps goal, and
+the top is signed off with `--release` (record 023). Its hand-off timing
+models, which the layout tool now writes timing each input of a gate
+alone as sign-off does, read back within 0.3 ps of sign-off at every
+corner. Nothing is open in [signoff/pending](signoff/pending).
 
 The figures of release 1.1 come from record 021: `make signoff` in a clean
 clone of `d5109ac` placed beside the lock, so that the lock was compared.
 Its new own check of the pin positions, `make top-pins` with its fault
 test, ran on that layout in the working checkout at `b98929b` and passed.
 The grade's tile figures come from record 021 (`make signoff-1200` at
-`786060a`), and the grade top's from record 022: a whole sign-off with
-`--record` and the own checks in the working checkout at `b98929b`.
-Later commits change only documents, the record of sign-off figures and
-the open list.
+`786060a`); the tile, laid out again from the committed files, came out
+byte for byte the same. The grade top's figures come from record 023: a
+whole sign-off with `--record` in the working checkout at `5973a2b`, one
+with `--release` at `3791c8d`, and the own checks and hand-off views at
+`17cade5`, all on the layout that the flow files of `25fdbb9` made. Later
+commits change only documents and the open list.
 
 ### Release 1.2, the 1.2 GHz grade
 
@@ -69,19 +73,26 @@ slower for hold, first to the ECO's targets and then, on paths still
 short, to 1 ps over sign-off's bar and the hold goal; and where a
 packet-input path is still short of hold, an `HB1xp67` delay cell goes
 before the gate input that leaves the most margin, after a hold buffer on
-the path goes to SLVT where only that makes room (record 022). On the
-routed top of the present layout that is 52 spine cells, 15 setup and 47
-hold swaps, 3 hold buffers and 10 delay cells.
+the path goes to SLVT where only that makes room (record 022). A hold
+re-master then times the top one corner a session, as sign-off does, and
+on each packet-input path still under 11 ps of hold at FF or TT puts a gate
+in another flavor or a hold buffer in another buffer or delay cell no wider
+than itself, one or two cells a register, while setup at SS keeps 1 ps
+(record 023). On the routed top of the present layout that is 52 spine
+cells, 15 setup and 47 hold swaps, 3 hold buffers and 10 delay cells, and
+then 68 hold buffers in another footprint and 18 gates in another flavor.
 
 | Level | Sign-off | Run |
 |---|---|---|
 | `trace_tile_1200` | SIGNOFF PASS with `--release` (28 checks passed, 6 not applicable); the tile did not change | `make signoff-1200`, record 021 |
-| `trace_router_1200` | SIGNOFF FAIL: 28 checks passed, goals failed on hold at FF (7.0 ps against 10 ps), listed open; slack passed | whole run with `--record`, record 022 |
+| `trace_router_1200` | SIGNOFF PASS with `--release` (30 checks passed, 4 not applicable), goals and record passing | whole run with `--release`, record 023; a whole run with `--record` before it (29 passed, record not compared) |
 
-The grade is therefore not signed off. The project's own checks, the
-benches that fix a period, the drop maps, the worst endpoints and the
-hand-off views ran on the present layout as `make signoff-1200` runs them
-(record 022): every own check passed except the top's three timing-model read-backs (listed below), each one that plants a fault saw it fail, `make test-busy-write` passed at both engine counts and periods, and 28 of the 31 hand-off read-backs passed.
+The project's own checks, the benches that fix a period, the drop maps,
+the worst endpoints and the hand-off views ran on the present layout as
+`make signoff-1200` runs them (record 023): every own check passed, each
+one that plants a fault saw it fail, `make test-busy-write` passed at both
+engine counts and periods, and every read-back of the 35 hand-off views
+passed.
 
 Targets of the grade against measured results:
 
@@ -95,41 +106,21 @@ Targets of the grade against measured results:
 | Static drop, top | 1.6% at peak workload power | 1.285% (VDD), 1.271% (VSS) at 141.8 mW with the tiles at 6.23 mW | top sign-off |
 | Tile utilization, routed | 50% (band 49% to 51%) | 50.6% | `make targets GRADE=1200` |
 | Channels between tiles | at most 10 um | 5.778 um | `make targets GRADE=1200` |
-| SLVT share | at most 35% at each level | tile 0%, top 12.8% (6,833 of 53,467 cells) | `make targets GRADE=1200` |
+| SLVT share | at most 35% at each level | tile 0%, top 12.9% (6,877 of 53,467 cells) | `make targets GRADE=1200` |
 | Setup and hold, tile, every mode and corner | not negative; hold goal 10 ps at FF and TT | setup 18.1 ps (SS), hold 13.4 ps (FF), 24.1 ps (TT) | tile sign-off, record 021 |
-| Setup, top, every mode | not negative | 1.1 ps at SS in func and mbist (`pkt_in_tdata[45]` into `u_rx.entry_data[45]`); shift 200.4 ps | top sign-off |
-| Hold, top, every mode | not negative; goal 10 ps at FF and TT | 7.0 ps (FF, goal missed, open), 20.2 ps (TT), 35.0 ps (SS) | top sign-off |
-| Setup and hold, flat across the hierarchy | not negative | setup 1.1 ps at SS (func and mbist), hold 7.0 ps (FF), 20.2 ps (TT), 35.0 ps (SS), every mode | `make flat-timing GRADE=1200` |
+| Setup, top, every mode | not negative | 0.8 ps at SS in func and mbist (`pkt_in_tdata[19]` into `u_rx.entry_data[19]`); shift 200.4 ps | top sign-off |
+| Hold, top, every mode | not negative; goal 10 ps at FF and TT | 11.0 ps (FF, `pkt_in_tdata[63]` into `u_rx.entry_data[63]`), 20.7 ps (TT), 35.0 ps (SS) | top sign-off |
+| Setup and hold, flat across the hierarchy | not negative | setup 0.8 ps at SS (func and mbist), hold 11.0 ps (FF), 20.7 ps (TT), 35.0 ps (SS), every mode | `make flat-timing GRADE=1200` |
 | Keep-outs | no cells, no metal below M8 | clear at both levels | `make targets GRADE=1200` |
 | Done-crossing resets | each kind in each of the first three TCK cycles | core and TAP resets in cycles 1, 2 and 3 | `make crossing-cycles GRADE=1200 CHECK_PERIOD_NS=0.833` |
 | Pin positions | the same as release 1.1 | all 2,735 signal pins as in release 1.1; supplies and bumps as in release 1.1 | `make top-pins GRADE=1200`; the layout's bump check |
 | Cells | tile 26,000, top 15,000 (estimates) | tile 8,116, top 30,954 (synthesized, buffers and ties aside) | sign-off size check |
 
-Open items and known weaknesses of the grade, which release 1.1 shares
-where it says so:
+Known weaknesses of the grade, which release 1.1 shares where it says so:
 
-* Open: the top's hold at FF is 7.0 ps against the 10 ps goal, in every
-  mode, on `pkt_in_tvalid` into `u_rx.outstanding[0]`; four more
-  packet-input paths into `u_rx.entry_last[0]` and `u_rx.entry_data` hold
-  7.5 to 8.8 ps. With release 1.1's pin positions the ECO's own timing
-  reads that path at 9.5 ps of hold and 4.5 ps of setup at SS on the gates
-  that it does not share with the setup path into `u_rx.in_ready`, too
-  little room for a delay cell or a slower flavor, and sign-off reads the
-  ECO's packet-input hold paths about 2.5 ps lower at FF. The earlier
-  layouts of the grade, with its own pin positions, kept 10.2 ps. Record
-  022 gives the approaches tried.
-* Open: the grade top's hand-off timing models read output setup at
-  `pkt_in_tready` 5.4, 3.8 and 3.1 ps below sign-off at SS, TT and FF, and
-  input hold at SS 3.4 ps below sign-off's worst hold, against the 3 ps
-  that their read-back allows; at SS the model reads the input setup at
-  `pkt_in_tvalid` as -1.31 ps where sign-off reads 1.13 ps. The layout
-  tool writes the models with its own timer, which times some multi-input
-  arcs and output ports with a reference-pin delay apart from sign-off's;
-  OpenROAD's own model writer, tried in its place, wrote arcs 11 to 31 ps
-  optimistic (record 022).
-
-* The packet inputs keep 1.1 ps of setup at SS. The ECO's own target of
-  6 ps was not reached (records 018 and 022).
+* The packet inputs keep 0.8 ps of setup at SS, and the hold re-master
+  works to 1 ps; the ECO's own target of 6 ps was not reached (records
+  018, 022 and 023).
 * Three mutants survive the top's sign-off in both releases:
   `rtl/probe_store.sv:102` (`!read_any[m]` stuck at 1),
   `rtl/trace_tile.sv:116` (a tile reset stuck at 0 in one switch's active
@@ -145,7 +136,7 @@ where it says so:
   in one switch, which `make test-tile` catches on hand-made copies, as it
   does the top's switch survivor. Sign-off counts only the locked bench,
   so it still reports all six (records 019 and 020; the same survivors in
-  records 021 and 022).
+  records 021, 022 and 023).
 * The tile's worst feed pattern keeps 0.022 points of drop (0.778% against
   0.8%).
 * The grade's top draws 141.8 mW at the peak window against release 1.1's
